@@ -1,0 +1,242 @@
+=================
+DSB design review
+=================
+
+Before design work the plan was reviewed by reviewers who had only the requirements and
+the plan. They worked concrete cases through it to break it, recomputed its budgets and
+reported only faults they could show, each with a failing case. Their findings R1 to R17
+were fixed in the plan. A second review of the plan found six more cases, S1 to S6, which
+were fixed the same way. No requirement was eased.
+
+The last column names the check that covers each case. Testbench runs are workload,
+latency, order, balance, backpressure, errors, ring, reset_alone, reset_min and clocks.
+The two Murphi models run under ``make model``. The trial placement, the clock tree run,
+the IR run and the first synthesis come later, and the rows that rest on them stay open
+until their results are recorded in ``runs/``.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - A counter divider with clk_link from bit 0 and clk_cmd from inverted bit 1 makes
+       clk_cmd rise when clk_link falls. Timing then gives clk_cmd to clk_link paths
+       1,882 ps where silicon has 941 ps.
+     - Both divided clocks come from clock gates on clk_core with enables from the
+       counter, and clk_cmd passes only pulses that clk_link also passes.
+     - clocks run, which checks every clk_cmd rise against clk_link and clk_core rises,
+       and generated clocks whose edges match the simulated waveform
+   * - R2
+     - serious
+     - A flop divider (about 70 ps) and a test multiplexer (about 43 ps) put the west
+       link registers near 433 ps of insertion against 420 ps, and 113 ps from
+       clk_core at crossing registers against 80 ps.
+     - Clock gates at the root (about 35 ps), divided trees balanced to clk_core, no
+       test multiplexer on the divided clocks.
+     - clock tree run, insertion and skew for each clock and each crossing pair (open)
+   * - R3
+     - serious
+     - With ``rst_n`` falling just before a clk_cmd rise and ``cmd_valid`` high,
+       synchronous resets behind a stopped divider let ``cmd_ready``,
+       ``trn_wr_tready`` and ``lnkN_cpl_ready`` take transfers after the reset began,
+       and a stopped clk_link leaves ``lnkN_req_valid`` high through the reset.
+     - A reset synchronizer per domain, cleared asynchronously, gates every valid and
+       ready output. The divider keeps clocking in reset, with both gates forced open
+       and the counter held at 0.
+     - reset_alone and reset_min runs, which assert ``rst_n`` in each clk_core phase of
+       a clk_cmd cycle with traffic on every port and check that nothing is taken
+   * - R4
+     - serious
+     - After ``rst_n`` alone the flow-state macro still holds flow 5 on its link with
+       sequence 40 while the ROB expects 0, so flow 5 never releases and the 128
+       groups fill up. At power-up every row is random, in four-state simulation the
+       first lookup reads X, and the shipped macro models OR a write into the old word.
+     - Valid vectors in flops for the flow-state and affinity memories, cleared by
+       ``rst_n``, and our own models of all four macro types with a write that replaces
+       the word.
+     - reset_alone run, which reuses the same flows after the reset, the four-state
+       reset check, and the ring run, which rewrites an affinity entry with fewer ones
+       and reads it back
+   * - R5
+     - serious
+     - Outstanding counts in the flow-state macro need a read and a write per command
+       and another pair per finished chunk, two accesses a cycle on a one-access macro.
+       A lost decrement pins a flow to its link for good.
+     - The macro holds the link, next sequence and statistics only. Reads are
+       outstanding until released, by comparison with the ROB's release sequence, and
+       writes by a search of the flow's current link.
+     - balance run, which moves flows at full rate, and the Murphi message model, which
+       checks that no flow moves with a chunk outstanding
+   * - R6
+     - serious
+     - A dropped 1 KB write (reserved bit set) followed by a valid 512-byte write. The
+       dropped command's beats fill the valid chunk's staging, and every later write is
+       shifted or the stream stalls. An early or late tlast does the same.
+     - A dropped write with data pushes a discard entry and its beats are discarded
+       through tlast. tlast is checked against the length, mismatches are counted and
+       the stream lines up again at the next command.
+     - errors run, with a dropped write, an early tlast and a late tlast, each followed
+       by checked writes
+   * - R7
+     - serious
+     - Group 20 of flow F is picked in cycle p, the successor search at p + 1 finds
+       nothing, and group 21 of F, installed at p + 3, never becomes head. Flow F stops,
+       and then every read.
+     - A release sequence per flow. A group is head at install when its tag equals the
+       release sequence, with a bypass for a pick of its flow in the same cycle.
+     - Murphi pipeline model with install and pick at every offset, and the order run
+       with a read issued while its predecessor releases
+   * - R8
+     - serious
+     - With one store-and-forward staging entry per link, an entry is busy about 26
+       clk_core cycles a chunk, so 512-byte writes over three links reach 0.92 of
+       68 GB/s, and a command of several chunks runs at one link's rate at any depth.
+     - The header rides beside the first beat and beats are freed as they leave. The
+       specification derives the rates, and the write target is measured with
+       commands of at most ``WR_STAGE_DEPTH`` chunks over four links, with the 4 KB
+       rate printed for information.
+     - workload run (``wr_gbytes_per_s``, ``wr_4k_gbytes_per_s``) and the derivation in
+       *DSB specification*, section Rates and sizes
+   * - R9
+     - serious
+     - Bands and macro rows of 35 + 84 + 84 + 35 um in a 249 um core leave 11 um
+       between the rows for a group table and picker of about 2,100 um2, and depth 2
+       overfills the link bands.
+     - Abutted macro rows, the group table and picker in the west band, link bands of
+       about 44 um with staging spreading into the corners, and the outline taken from
+       the first synthesis.
+     - trial placement, with utilization per region, congestion map and picture (open)
+   * - R10
+     - serious
+     - Without clock gating about 22,000 load multiplexers bring synthesis near 72,000
+       cells, and about 12,000 hold buffers come on top after layout.
+     - One clock gate per 512-bit beat or table row, hold buffers in the estimate, and a
+       count at the first synthesis before ``WR_STAGE_DEPTH`` is set.
+     - first synthesis count in ``runs/`` (open)
+   * - R11
+     - serious
+     - An error completion without data never fills its group, so the flow's head never
+       releases and every read stops once the 128 groups are used.
+     - An error completion closes its group and frees its tag, and the chunk is released
+       with the error flag.
+     - errors run
+   * - R12
+     - moderate
+     - ``trn_rd_tready`` would have to hold or advance about 525 output flops within
+       248 ps after the 612 ps budget, 14 ps short.
+     - A ready input drives only its valid flop and a few read-pointer copies, and each
+       512-bit output is a 2:1 multiplexer of a two-entry buffer.
+     - trial placement timing on ``trn_rd_tready`` and the other ready pins (open), and
+       the backpressure run for the function
+   * - R13
+     - moderate
+     - Two 4 KB reads on flows A and B released interleaved make one tlast-ended packet
+       with data of both, which AXI4-Stream allows only with different TIDs.
+     - ``trn_rd_tid`` carries the flow.
+     - order run, which checks the packets of each TID
+   * - R14
+     - moderate
+     - A 10-bit stamp at clk_link wraps after 1.93 us, so a 2.1 us latency reads as
+       0.17 us and the balancer prefers the slowest link.
+     - A unit of 8 clk_link cycles (15.06 ns), saturation at 1,023 units (15.4 us) and
+       a 2-bit wrap count per tag.
+     - balance run with one slow link
+   * - R15
+     - moderate
+     - A figure named rd_gbps reads as gigabits per second, one eighth of 68 GB/s.
+     - The figures are named ``rd_gbytes_per_s`` and ``wr_gbytes_per_s``.
+     - workload run, which prints the names that the sign-off targets use
+   * - R16
+     - moderate
+     - M6 and M8 are both horizontal, so M8 supply pins meet M6 straps only where they
+       overlap, and the IR check has no real path.
+     - Vertical M7 straps between M6 and M8.
+     - IR run with the feed points at the M8 pins (open)
+   * - R17
+     - moderate
+     - A completion from before an ``rst_n`` alone arrives after it and hits a reused
+       tag.
+     - Controllers reset their application side with ``rst_n`` and drop old
+       completions, as the integration notes say, and beats for a free tag are dropped
+       and counted.
+     - errors run with an unknown tag
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - serious
+     - clk_link and clk_cmd are made inside the block. A controller that divides
+       clk_core by itself may come up on the other phase and then launch and sample the
+       link ports one clk_core cycle off, at edges where the block's link registers do
+       not clock.
+     - ``phase_link`` and ``phase_cmd`` outputs, registered, high in each clk_core cycle
+       that ends with a divided clock's rise. Controllers and queue managers align to
+       them.
+     - clocks run, which checks both outputs against the divided edges after reset and
+       after a scan shift
+   * - S2
+     - serious
+     - A zero-length write is dropped. If it pushed a discard entry like other dropped
+       writes, it would swallow the next write command's beats through its tlast and
+       shift every later write.
+     - A dropped command of length 0 owns no transport beats and pushes no discard
+       entry.
+     - errors run, with a zero-length read and a zero-length write each followed by
+       checked writes
+   * - S3
+     - moderate
+     - A read accepted by a controller just before ``rst_n`` completes after the reset,
+       when its tag already belongs to a new request, and its data land in the new
+       group.
+     - Controllers discard completions of requests accepted before ``rst_n``, or hold
+       ``req_ready`` low until they have drained. Beats for a free tag are dropped and
+       counted.
+     - errors run with a completion to a free tag, counted in CNT_CPL_UNKNOWN, and the
+       reset_alone run, whose link model drops old completions
+   * - S4
+     - moderate
+     - A link that saw one slow burst keeps its high latency average once it falls idle,
+       since only completions update it, and flows never return to it.
+     - While a link has no read tag in use, its average decays by an eighth every 256
+       clk_link cycles.
+     - balance run, in which flows return home after a slow period
+   * - S5
+     - serious
+     - With a registered ready, a beat presented in the cycle after the block's buffer
+       filled is lost or repeated unless something takes it, and a ready input that
+       drives 512 bits fails timing.
+     - Pin registers with a skid entry on every input stream, and on every output
+       stream a two-entry buffer whose ready drives only the valid flop and a few
+       read-pointer copies.
+     - backpressure run, with random ready and valid gaps on every port and every beat
+       checked once, and trial placement timing at the ready pins (open)
+   * - S6
+     - serious
+     - A 128 KB read has 256 chunks, so its lookup leaves the flow's next sequence equal
+       to its release sequence and the flow reads as idle while the splitter still
+       emits the chunks. A move then breaks the rule that a flow moves only with
+       nothing outstanding.
+     - A read held in the splitter with chunks left to emit counts as outstanding.
+     - balance run, with back-to-back 128 KB reads of one flow and a move attempted
+       between them
