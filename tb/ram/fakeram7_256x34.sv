@@ -1,0 +1,25 @@
+// Behavioural model of fakeram7_256x34 with a word-replacing write
+module fakeram7_256x34 (
+  output logic [33:0]   rd_out,
+  input  logic [7:0]    addr_in,
+  input  logic          we_in,
+  input  logic [33:0]   wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [33:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      // read data is undefined while the macro is not enabled
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
