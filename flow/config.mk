@@ -1,0 +1,69 @@
+# DSB on OpenROAD-flow-scripts, ASAP7
+# Paths count from the repository's root, DSB_ROOT, which the make include sets.
+
+export DESIGN_NAME = dsb
+export DESIGN_NICKNAME = dsb
+export PLATFORM = asap7
+
+DSB_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DSB_HOOKS = $(DSB_ROOT)/flow/scripts
+export DSB_PIN_ORDER ?= $(DSB_ROOT)/flow/pin_order.txt
+export DSB_SDC = $(DSB_ROOT)/constraints/func.sdc
+
+# synthesis is done ahead of the flow; these name its netlist and constraints
+export VERILOG_FILES = $(DSB_ROOT)/rtl/dsb.sv
+export SDC_FILE = $(DSB_SDC)
+
+# libraries: LVT cells with SLVT allowed, slow and fast corners, the four SRAMs
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+DSB_MACROS = fakeram7_256x256 fakeram7_64x28 fakeram7_256x34 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(DSB_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(DSB_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The clock wrappers instantiate RVT cells, so both corners carry the RVT
+# libraries too; DONT_USE_CELLS keeps every other cell off them.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+export NUM_CORES ?= 4
+
+# floorplan: outline from the synthesized area, pins from the pin order
+export PRE_FLOORPLAN_TCL = $(DSB_HOOKS)/floorplan.tcl
+export DSB_UTILIZATION = 53
+export DSB_ASPECT = 1.2
+export POST_FLOORPLAN_TCL = $(DSB_HOOKS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(DSB_HOOKS)/pins.tcl
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(DSB_HOOKS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(DSB_HOOKS)/taps.tcl
+export PDN_TCL = $(DSB_HOOKS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DSB_HOOKS)/scan_stitch.tcl
+
+# Clock of scan chains 0 to 7, by their flops: 645 on clk_cmd, 31,900 on
+# clk_core, 18,600 on clk_link and 160 on clk_ring. The constraints time the
+# scan ports on the same clocks.
+export DSB_SCAN_CHAINS = clk_cmd clk_core clk_core clk_core clk_core clk_link clk_link clk_ring
+export PRE_DETAIL_PLACE_TCL = $(DSB_HOOKS)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(DSB_HOOKS)/place_repair.tcl
+
+# clock tree: port delays follow the built tree, so the constraints are read
+# again before timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DSB_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(DSB_HOOKS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
