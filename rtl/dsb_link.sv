@@ -572,7 +572,8 @@ module dsb_link #(
   assign error_now = consume & in_bad;
 
   // crossbar register
-
+  // Ready falls only while the register holds. A beat parked in the skid entry as the
+  // register frees up leaves it by the edge at which the next pin beat can arrive.
   assign cb_hold_next = out_load ? ~xb_ready : (cb_hold & ~xb_ready);
 
   always_ff @(posedge clk_link) begin
@@ -585,7 +586,7 @@ module dsb_link #(
     end else begin
       skid_valid <= in_valid & ~consume;
       skid_select <= in_valid & ~consume;
-      cpl_ready_q <= ~(in_valid & ~consume) & ~(cb_hold_next & cpl_ready_q);
+      cpl_ready_q <= ~(cb_hold_next & ((in_valid & ~consume) | cpl_ready_q));
       cb_show <= (out_load | cb_hold) & xb_ready;
       cb_hold <= cb_hold_next;
     end
@@ -694,5 +695,10 @@ module dsb_link #(
 
   assign lk_cnt_unknown = cnt_unknown;
   assign lk_cnt_err = cnt_err;
+
+  // checks
+
+  skid_entry_free : assert property (@(posedge clk_link) disable iff (!rst_link_n)
+    !(skid_valid && pin_valid));
 
 endmodule
