@@ -1,0 +1,68 @@
+include = "signoff/dsb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dsb/synth/dsb.v"
+def = "build/dsb/final.def"
+gds = "build/dsb/final.gds"
+
+# macros, with the project's own models (write replaces the word)
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/ram/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/ram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/ram/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/ram/fakeram7_256x32.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# port drivers and loads, and the ports that no locked budget names
+[[timing.port]]
+name = ["clk_core", "clk_ring"]
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["phase_link", "phase_cmd"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0, 5]
+output_ns = [0, 5]
