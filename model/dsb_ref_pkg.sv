@@ -111,6 +111,7 @@ package dsb_ref_pkg;
     int beats_out;
     int cpl_beats;
     longint last_cpl_cycle;
+    longint first_out_cycle;
     bit latency_measured;
 
     // write side
@@ -135,6 +136,7 @@ package dsb_ref_pkg;
       write_beats_out = 0;
       latency_measured = 0;
       last_cpl_cycle = -1;
+      first_out_cycle = -1;
     endfunction
   endclass
 
@@ -588,6 +590,7 @@ package dsb_ref_pkg;
         read_current = k;
       end
       beat = k.beats_out;
+      if (beat == 0) k.first_out_cycle = cycle;
       if (user !== k.error)
         fail($sformatf("trn_rd: flow %0d chunk %h beat %0d tuser %b, expected %b", k.flow, k.address, beat,
                        user, k.error));

@@ -43,6 +43,7 @@ package dsb_bench_pkg;
     longint request_link_cycle;
     cpl_fault_e fault;
     int fault_beat;
+    int fault_last;
     bit stray;
     bit stray_last;
     bit stray_error;
@@ -56,6 +57,7 @@ package dsb_bench_pkg;
       request_link_cycle = 0;
       fault = CPL_NORMAL;
       fault_beat = 0;
+      fault_last = -1;
       stray = 0;
       stray_last = 0;
       stray_error = 0;
@@ -82,6 +84,12 @@ package dsb_bench_pkg;
     cpl_fault_e fault_plan[logic [63:0]];
     int fault_beat_plan[logic [63:0]];
     int fault_extra_plan[logic [63:0]];
+    int fault_last_plan[logic [63:0]];
+
+    // completion delay in clk_link cycles for the next read request at an
+    // address, and addresses answered while the others are held
+    int latency_plan[logic [63:0]];
+    bit hold_pass[logic [63:0]];
 
     // state
     dsb_cpl_job jobs[$];
@@ -160,10 +168,13 @@ package dsb_bench_pkg;
       previous_last = 0;
     endfunction
 
-    function void plan_fault(logic [63:0] address, cpl_fault_e fault, int beat, int extra = 0);
+    // An error beat carries cpl_last at random unless error_last is 0 or 1.
+    function void plan_fault(logic [63:0] address, cpl_fault_e fault, int beat, int extra = 0,
+                             int error_last = -1);
       fault_plan[address] = fault;
       fault_beat_plan[address] = beat;
       fault_extra_plan[address] = extra;
+      fault_last_plan[address] = error_last;
     endfunction
 
     function void add_stray(int tag, bit last, bit error);
@@ -274,13 +285,19 @@ package dsb_bench_pkg;
         j.request_link_cycle = link_cycle;
         j.start_link_cycle = link_cycle + random_range(latency_min, latency_max);
         a = k.address;
+        if (latency_plan.exists(a)) begin
+          j.start_link_cycle = link_cycle + latency_plan[a];
+          latency_plan.delete(a);
+        end
         if (fault_plan.exists(a)) begin
           j.fault = fault_plan[a];
           j.fault_beat = fault_beat_plan[a];
           if (j.fault == CPL_SHORT) j.total_beats = fault_beat_plan[a] + 1;
           if (j.fault == CPL_LONG) j.total_beats = k.beats + fault_extra_plan[a];
           if (j.fault == CPL_ERR_BEAT) j.total_beats = fault_beat_plan[a] + 1;
+          if (fault_last_plan.exists(a)) j.fault_last = fault_last_plan[a];
           fault_plan.delete(a);
+          fault_last_plan.delete(a);
         end
         jobs.push_back(j);
       end
@@ -329,9 +346,10 @@ package dsb_bench_pkg;
         cpl_beat = 0;
         return;
       end
-      if (hold) return;
       foreach (jobs[i]) begin
-        if (jobs[i].start_link_cycle <= link_cycle) eligible.push_back(i);
+        if (jobs[i].start_link_cycle > link_cycle) continue;
+        if (hold && !hold_pass.exists(jobs[i].chunk.address)) continue;
+        eligible.push_back(i);
       end
       if (eligible.size() == 0) return;
       if (interleave) choice = eligible[random_range(0, eligible.size() - 1)];
@@ -358,6 +376,7 @@ package dsb_bench_pkg;
         cpl_err = 1;
         cpl_data = beat_data(j.chunk.address, KIND_JUNK);
         cpl_last = random_chance(50);
+        if (j.fault_last >= 0) cpl_last = 1'(j.fault_last);
       end
       j.next_beat++;
     endfunction

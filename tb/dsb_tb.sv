@@ -1196,6 +1196,7 @@ module dsb_tb;
       link[n].fault_plan.delete();
       link[n].fault_beat_plan.delete();
       link[n].fault_extra_plan.delete();
+      link[n].fault_last_plan.delete();
     end
   endtask
 
@@ -1297,6 +1298,108 @@ module dsb_tb;
     $display("FIGURE cpl_latency_cycles %0d", model.latency_max);
     if (model.latency_count != 48) fail($sformatf("latency measured on %0d of 48 chunks", model.latency_count));
     if (model.latency_max > 10) fail($sformatf("completion latency %0d clk_core cycles, above 10", model.latency_max));
+    back_to_back_reads();
+  endtask
+
+  // Two 64-byte reads of one flow in consecutive clk_cmd cycles, the first
+  // completion delayed in clk_link steps from before the second request to
+  // after the second completion. A second chunk that completes first may
+  // wait for its predecessor, and then it must follow it with no gap.
+  task automatic back_to_back_reads();
+    int worst;
+    int second_first;
+    int first_first;
+    worst = 0;
+    second_first = 0;
+    first_first = 0;
+    for (int second_delay = 1; second_delay <= 7; second_delay += 6) begin
+      for (int d = 0; d < 16; d++) begin
+        logic [63:0] first_address;
+        logic [63:0] second_address;
+        dsb_chunk first;
+        dsb_chunk second;
+        int index;
+        longint start;
+        int latency;
+        first_address = allocate(64);
+        second_address = allocate(64);
+        link[1].latency_plan[first_address] = 1 + d;
+        link[1].latency_plan[second_address] = second_delay;
+        index = commands_sent;
+        send_read(1, 70, first_address, 64);
+        send_read(1, 70, second_address, 64);
+        wait_idle(1000, "back-to-back reads");
+        if (model.commands.size() < index + 2) break;
+        first = model.commands[index].chunks[0];
+        second = model.commands[index + 1].chunks[0];
+        if (first.link != 1 || second.link != 1)
+          fail($sformatf("back-to-back reads of flow 70 on links %0d and %0d, expected 1", first.link, second.link));
+        if (first.first_out_cycle < 0 || second.first_out_cycle <= first.first_out_cycle) begin
+          fail($sformatf("back-to-back reads with delay %0d left trn_rd at %0d and %0d", d, first.first_out_cycle,
+                         second.first_out_cycle));
+          continue;
+        end
+        if (second.last_cpl_cycle < first.last_cpl_cycle) second_first++;
+        else first_first++;
+        latency = int'(first.first_out_cycle - first.last_cpl_cycle);
+        if (latency > 10)
+          fail($sformatf("first of two back-to-back reads, delay %0d: %0d clk_core cycles from its completion",
+                         d, latency));
+        if (latency > worst) worst = latency;
+        start = second.last_cpl_cycle;
+        if (first.first_out_cycle + 1 - 10 > start) start = first.first_out_cycle + 1 - 10;
+        latency = int'(second.first_out_cycle - start);
+        if (latency > 10)
+          fail($sformatf("second of two back-to-back reads, delay %0d: left at %0d, completed at %0d, first left at %0d",
+                         d, second.first_out_cycle, second.last_cpl_cycle, first.first_out_cycle));
+        if (second.last_cpl_cycle >= first.last_cpl_cycle && latency > worst) worst = latency;
+      end
+    end
+    $display("%t latency: back-to-back reads, second completed first %0d times and last %0d times, worst %0d cycles",
+             $realtime, second_first, first_first, worst);
+    if (second_first == 0 || first_first == 0)
+      fail($sformatf("back-to-back reads never crossed (%0d, %0d)", second_first, first_first));
+  endtask
+
+  // 1 KB reads across a 512-byte boundary whose chunk 1 completes before
+  // chunk 0. Chunk 0's completion is swept in clk_link steps from just after
+  // chunk 1's close, at a 512-byte start (8 + 8 beats) and at 448 bytes into
+  // a block (1 + 8 + 7 beats).
+  task automatic boundary_reads();
+    int reversed;
+    int tries;
+    reversed = 0;
+    tries = 0;
+    steer_tenant(5, 3);
+    set_links(100, 100, 1, 1, 0);
+    for (int offset = 0; offset <= 448; offset += 448) begin
+      for (int d = 0; d < 16; d++) begin
+        logic [63:0] address;
+        dsb_command c;
+        int index;
+        address = allocate(1024 + 512) + 64'(offset);
+        link[3].latency_plan[address] = 10 + d;
+        link[3].latency_plan[{address[63:9], 9'd0} + 64'd512] = 1;
+        if (offset != 0) link[3].latency_plan[{address[63:9], 9'd0} + 64'd1024] = 2 + d / 2;
+        link[3].interleave = (d % 4 == 3);
+        index = commands_sent;
+        send_read(5, 60, address, 1024);
+        wait_idle(2000, "1 KB read completed out of order");
+        if (model.commands.size() <= index) break;
+        c = model.commands[index];
+        expect_link(c, 3, "1 KB read across a 512-byte boundary");
+        tries++;
+        if (c.chunks.size() >= 2 && c.chunks[1].last_cpl_cycle < c.chunks[0].last_cpl_cycle) reversed++;
+        foreach (c.chunks[i])
+          if (c.chunks[i].beats_out != c.chunks[i].beats)
+            fail($sformatf("chunk %0d of the 1 KB read at %h: %0d of %0d beats out", i, address,
+                           c.chunks[i].beats_out, c.chunks[i].beats));
+      end
+    end
+    link[3].interleave = 1'b0;
+    $display("%t order: chunk 1 of a 1 KB read completed before chunk 0 in %0d of %0d reads", $realtime, reversed,
+             tries);
+    if (reversed != tries) fail($sformatf("chunk 1 completed first in only %0d of %0d 1 KB reads", reversed, tries));
   endtask
 
   // order: per-flow release order under reordered completions
@@ -1352,6 +1455,8 @@ module dsb_tb;
     gap_flow = -1;
     link[1].reverse = 1'b0;
 
+    boundary_reads();
+
     // reads and writes of a few flows under random ready
     set_links(60, 70, 2, 60, 1);
     link[2].reverse = 1'b1;
@@ -1364,6 +1469,127 @@ module dsb_tb;
     for (int f = 0; f < 12; f++) reg_check(REG_FLOW_STATE + 12'(f));
     reg_check(REG_FLOW_STATE + 12'd40);
     reg_check(REG_FLOW_STATE + 12'd50);
+  endtask
+
+  // A 64-byte write of a fresh flow goes to link 0 by its tenant's mask, and
+  // a 64-byte read of the flow follows 0 to 5 clk_cmd cycles later under a
+  // tenant whose links 0 and 1 are both enabled. Held reads at LINK_WEIGHT
+  // 255 make link 0 the heavier one, so the read stays on link 0 only because
+  // the write is outstanding. Mostly the write's data are held back on
+  // trn_wr, which keeps the write outstanding until the read has been
+  // placed, whatever the pipeline's timing.
+  task automatic read_after_write();
+    dsb_command write_command;
+    dsb_command read_command;
+    int loads [4];
+    reg_write(REG_AFFINITY + 12'd60, 40'(affinity_value(24'hff_ffff, 4'b0001, 0, 1'b0, 1'b0, 1'b0)));
+    reg_write(REG_AFFINITY + 12'd61, 40'(affinity_value(24'hff_ffff, 4'b0011, 0, 1'b0, 1'b0, 1'b0)));
+    reg_write(REG_LINK_WEIGHT, 40'd255);
+    set_links(100, 100, 2, 2, 0);
+    link[0].hold = 1'b1;
+    send_read(60, 139, allocate(512), 512);
+    wait_jobs(0, 1);
+    for (int n = 0; n < 4; n++) loads[n] = 0;
+    loads[0] = 255 * 8;
+    if (model.choose_link(61, loads) != 1) fail("bench: tenant 61 would not choose link 1 for an idle flow");
+    for (int k = 0; k < 8; k++) begin
+      int gap;
+      bit data_held;
+      int flow;
+      int index;
+      int distance;
+      gap = (k < 6) ? k : 0;
+      data_held = (k < 6) || k == 7;
+      flow = 140 + k;
+      wr_gap_percent = data_held ? 100 : 0;
+      index = commands_sent;
+      send_write(60, flow, allocate(64), 64);
+      if (gap == 0) begin
+        send_read(61, flow, allocate(64), 64);
+      end else begin
+        wait_accepted(index + 1);
+        wait_core(4 * gap - 4);
+        send_read(61, flow, allocate(64), 64);
+      end
+      wait_command(index + 1, read_command);
+      if (read_command == null) break;
+      write_command = model.commands[index];
+      distance = int'((read_command.accept_time - write_command.accept_time) / (4.0 * core_period) + 0.5);
+      if (data_held) begin
+        // a misplaced read leaves link 1 in a few cycles
+        wait_core(80);
+        if (read_command.link >= 0)
+          fail($sformatf("read of flow %0d %0d clk_cmd cycles behind its write left on link %0d while the write waited for data",
+                         flow, distance, read_command.link));
+        wr_gap_percent = 0;
+      end
+      wait_placed(write_command);
+      wait_placed(read_command);
+      expect_link(write_command, 0, $sformatf("64-byte write of flow %0d", flow));
+      expect_link(read_command, 0, $sformatf("read %0d clk_cmd cycles behind a write of its flow%s", distance,
+                                             data_held ? ", write data held" : ""));
+    end
+    wr_gap_percent = 0;
+    link[0].hold = 1'b0;
+    wait_idle(4000, "reads behind writes");
+    reg_write(REG_LINK_WEIGHT, 40'd0);
+    for (int k = 0; k < 8; k++) reg_check(REG_FLOW_STATE + 12'(140 + k));
+  endtask
+
+  // A 128 KB read of flow 104 or 105 on link 1, with link 1's completions
+  // held and the tenant moved to link 3, then a 64-byte read of the flow.
+  // Aligned, the read has 256 chunks and the flow's next sequence equals its
+  // release sequence before any chunk is released. At 64 bytes into a block
+  // it has 257 chunks, and the two are equal once chunk 0 has been released,
+  // which the bench lets happen first. Either way only the read held in the
+  // splitter keeps the flow outstanding.
+  task automatic read_behind_long_read(int shifted);
+    dsb_command first;
+    dsb_command second;
+    dsb_command c;
+    logic [63:0] address;
+    int flow;
+    int index;
+    int waited;
+    flow = 104 + shifted;
+    steer_tenant(23, 1);
+    set_links(100, 100, 2, 6, 0);
+    address = allocate(131072 + 512) + (shifted ? 64'd64 : 64'd0);
+    link[1].hold = 1'b1;
+    if (shifted) link[1].hold_pass[address] = 1'b1;
+    index = commands_sent;
+    send_read(23, flow, address, 131072);
+    wait_command(index, first);
+    wait_placed(first);
+    if (first == null) return;
+    steer_tenant(23, 3);
+    if (shifted) begin
+      waited = 0;
+      while (first.chunks[0].beats_out != first.chunks[0].beats && waited < 2000) begin
+        @(core_sample);
+        waited++;
+      end
+      if (first.chunks[0].beats_out != first.chunks[0].beats) fail("chunk 0 of the 128 KB read not released");
+    end else if (first.chunks[0].done) begin
+      fail("chunk 0 of the 128 KB read completed while its link was held");
+    end
+    index = commands_sent;
+    send_read(23, flow, allocate(64), 64);
+    wait_command(index, second);
+    wait_core(200);
+    if (second != null && second.link >= 0 && second.link != 1)
+      fail($sformatf("64-byte read behind a 128 KB read of %0d chunks left on link %0d", first.chunks.size(),
+                     second.link));
+    if (first.chunks[first.chunks.size() - 1].requested)
+      fail("128 KB read fully emitted before the 64-byte read behind it was looked up");
+    link[1].hold = 1'b0;
+    link[1].hold_pass.delete();
+    wait_placed(second, 20000);
+    expect_link(second, 1, $sformatf("64-byte read behind a 128 KB read of %0d chunks", first.chunks.size()));
+    wait_idle(30000, "128 KB read and the read behind it");
+    probe(23, flow, c);
+    expect_link(c, 3, $sformatf("flow %0d once idle", flow));
+    reg_check(REG_FLOW_STATE + 12'(flow));
   endtask
 
   // balance: link choice rules with loads the bench knows
@@ -1521,6 +1747,8 @@ module dsb_tb;
     expect_link(c, 2, "flow 100 once idle");
     reg_check(REG_FLOW_STATE + 12'd100);
 
+    read_after_write();
+
     // back-to-back 128 KB reads of one flow with a move attempted between
     steer_tenant(21, 1);
     set_links(100, 100, 2, 6, 0);
@@ -1539,6 +1767,9 @@ module dsb_tb;
     probe(21, 101, c);
     expect_link(c, 3, "flow 101 once idle");
     reg_check(REG_FLOW_STATE + 12'd101);
+
+    read_behind_long_read(0);
+    read_behind_long_read(1);
 
     check_counters();
     check_link_metrics();
@@ -1584,8 +1815,56 @@ module dsb_tb;
     rd_ready_percent = 100;
     wait_idle(10000, "stalled outputs");
 
+    full_queue_writes();
+
     check_counters();
     check_configuration();
+  endtask
+
+  // Sixteen 64-byte writes to link 1 with its req_ready low, released 0 to 15
+  // clk_link cycles after the first request appears, which spans the filling
+  // of the link's 4-entry chunk queue, and then several times once the command
+  // port has stalled behind the full queue.
+  task automatic full_queue_writes();
+    int stalls;
+    steer_tenant(9, 1);
+    set_links(100, 100, 2, 10, 0);
+    stalls = 0;
+    for (int k = 0; k < 20; k++) begin
+      int earlier;
+      int waited;
+      link[1].req_ready_percent = 0;
+      earlier = commands_accepted;
+      for (int i = 0; i < 16; i++) send_write(9, 70 + i % 2, allocate(64), 64);
+      if (k < 16) begin
+        waited = 0;
+        while (req_valid[1] !== 1'b1 && waited < 400) begin
+          @(core_sample);
+          waited++;
+        end
+        if (req_valid[1] !== 1'b1) fail("no write request on link 1 while its req_ready was low");
+        wait_core(2 * k);
+      end else begin
+        int last_count;
+        last_count = -1;
+        waited = 0;
+        while (waited < 64) begin
+          if (commands_accepted != last_count) begin
+            last_count = commands_accepted;
+            waited = 0;
+          end
+          @(core_sample);
+          waited++;
+        end
+        if (commands_accepted - earlier < 16) stalls++;
+        if (k == 16)
+          $display("%t backpressure: %0d of 16 writes accepted with link 1's req_ready low", $realtime,
+                   commands_accepted - earlier);
+      end
+      link[1].req_ready_percent = 100;
+      wait_idle(4000, "writes behind a full link queue");
+    end
+    if (stalls != 4) fail($sformatf("command port stalled behind link 1's full queue in %0d of 4 tries", stalls));
   endtask
 
   // errors: dropped commands, tlast mismatch, faulty and unknown completions
@@ -1594,6 +1873,110 @@ module dsb_tb;
     send_write(tenant, flow, allocate(512), 512);
     send_read(tenant, flow + 1, allocate(512), 512);
     send_write(tenant, flow, allocate(1024, 3), 1024);
+  endtask
+
+  // A valid 1 KB write (chunks A0 and A1) to link 0, a 64-byte write with a
+  // reserved bit, and a valid 64-byte write to link 2, with the transport
+  // sending A0, A1, the dropped write's beat and the last write, each ending
+  // with tlast. In most tries link 0 holds earlier writes with req_ready
+  // low, so A1 waits in the splitter while the dropped write is decoded.
+  task automatic dropped_between_writes();
+    steer_tenant(6, 0);
+    steer_tenant(7, 2);
+    for (int k = 0; k < 10; k++) begin
+      logic [39:0] dropped_before;
+      logic [39:0] dropped_after;
+      dsb_command first;
+      dsb_command last;
+      int index;
+      reg_read(REG_CNT_CMD_DROPPED, dropped_before);
+      if (k >= 2) begin
+        link[0].req_ready_percent = 0;
+        for (int i = 0; i < (k - 2) % 5; i++) send_write(6, 84, allocate(64), 64);
+      end
+      index = commands_sent;
+      send_write(6, 85, allocate(1024), 1024);
+      send_write(6, 86, allocate(64), 64, -1, 0, 15'h0800);
+      send_write(7, 87, allocate(64), 64);
+      if (k >= 2) begin
+        wait_core(12 + 8 * (k - 2));
+        link[0].req_ready_percent = 100;
+      end
+      wait_idle(4000, "writes around a dropped write");
+      if (model.commands.size() < index + 3) break;
+      first = model.commands[index];
+      last = model.commands[index + 2];
+      if (model.commands[index + 1].drop != DROP_RESERVED) fail("bench: middle write not dropped by the model");
+      expect_link(first, 0, "1 KB write ahead of a dropped write");
+      foreach (first.chunks[i])
+        if (first.chunks[i].link != 0 || first.chunks[i].write_beats_out != first.chunks[i].beats)
+          fail($sformatf("chunk A%0d of the 1 KB write: link %0d, %0d of %0d beats", i, first.chunks[i].link,
+                         first.chunks[i].write_beats_out, first.chunks[i].beats));
+      expect_link(last, 2, "64-byte write behind a dropped write");
+      if (last.chunks.size() != 1 || last.chunks[0].write_beats_out != 1)
+        fail("64-byte write behind a dropped write did not leave its link");
+      reg_read(REG_CNT_CMD_DROPPED, dropped_after);
+      if (dropped_after - dropped_before != 40'd1)
+        fail($sformatf("CNT_CMD_DROPPED went from %0d to %0d for one dropped write", dropped_before, dropped_after));
+    end
+    check_counters();
+  endtask
+
+  // A 1 KB read on link 1 while its other 63 tags are held, so chunk 0 takes
+  // the last free tag and chunk 1 waits for one. The host answers chunk 0
+  // with cpl_err = 1 and cpl_last = 0 and nothing more, which closes the tag,
+  // and chunk 1 then takes the same tag and completes normally.
+  task automatic error_tag_reused();
+    logic [63:0] address;
+    logic [39:0] errors_before;
+    logic [39:0] errors_after;
+    logic [39:0] unknown_before;
+    logic [39:0] unknown_after;
+    dsb_command c;
+    int index;
+    int waited;
+    steer_tenant(5, 1);
+    set_links(100, 100, 4, 12, 0);
+    link[1].hold = 1'b1;
+    for (int i = 0; i < 63; i++) send_read(5, 80, allocate(64), 64);
+    wait_jobs(1, 63, 4000);
+    reg_read(REG_CNT_CPL_ERR, errors_before);
+    reg_read(REG_CNT_CPL_UNKNOWN + 12'd1, unknown_before);
+    address = allocate(1024);
+    link[1].plan_fault(address, CPL_ERR_BEAT, 0, 0, 0);
+    link[1].hold_pass[address] = 1'b1;
+    link[1].hold_pass[address + 64'd512] = 1'b1;
+    index = commands_sent;
+    send_read(5, 81, address, 1024);
+    wait_command(index, c);
+    waited = 0;
+    while (c != null && model.read_queue[81].size() != 0 && waited < 2000) begin
+      @(core_sample);
+      waited++;
+    end
+    if (c == null || c.chunks.size() != 2) begin
+      fail("1 KB read with an error chunk not accepted");
+    end else if (model.read_queue[81].size() != 0) begin
+      fail($sformatf("1 KB read with an error chunk not released: chunk 0 %0d, chunk 1 %0d of 8 beats out",
+                     c.chunks[0].beats_out, c.chunks[1].beats_out));
+    end else begin
+      if (c.chunks[0].tag != c.chunks[1].tag)
+        fail($sformatf("chunk 1 took tag %0d, not tag %0d freed by chunk 0's error", c.chunks[1].tag, c.chunks[0].tag));
+      if (!c.chunks[0].error || c.chunks[1].error)
+        fail($sformatf("error flags of the 1 KB read's chunks %b %b, expected 1 0", c.chunks[0].error,
+                       c.chunks[1].error));
+      expect_link(c, 1, "1 KB read with an error chunk");
+    end
+    reg_read(REG_CNT_CPL_ERR, errors_after);
+    reg_read(REG_CNT_CPL_UNKNOWN + 12'd1, unknown_after);
+    if (errors_after - errors_before != 40'd1)
+      fail($sformatf("CNT_CPL_ERR went from %0d to %0d for one error beat", errors_before, errors_after));
+    if (unknown_after != unknown_before)
+      fail($sformatf("CNT_CPL_UNKNOWN[1] went from %0d to %0d", unknown_before, unknown_after));
+    link[1].hold = 1'b0;
+    link[1].hold_pass.delete();
+    wait_idle(4000, "held reads behind the error chunk");
+    check_counters();
   endtask
 
   task automatic run_errors();
@@ -1631,6 +2014,21 @@ module dsb_tb;
     wait_idle(8000, "dropped commands");
     check_counters();
 
+    // zero-length writes right before 64-byte writes, also behind a dropped
+    // write that owns one beat
+    send_write(0, 21, allocate(64), 0);
+    send_write(0, 21, allocate(64), 64);
+    send_write(1, 21, allocate(64), 0);
+    send_write(2, 23, allocate(64), 64);
+    send_write(3, 23, allocate(64), 64, -1, 0, 15'h0001);
+    send_write(3, 21, allocate(64), 0);
+    send_write(3, 23, allocate(64), 64);
+    send_write(1, 21, allocate(64), 0);
+    send_read(1, 21, allocate(64), 0);
+    send_write(1, 21, allocate(64), 64);
+    wait_idle(4000, "64-byte writes behind zero-length writes");
+    check_counters();
+
     // early and late tlast, each followed by checked writes
     send_write(0, 22, allocate(1024), 1024, 3);
     checked_pair(0, 24);
@@ -1648,6 +2046,8 @@ module dsb_tb;
     checked_pair(1, 26);
     wait_idle(8000, "tlast mismatch");
     check_counters();
+
+    dropped_between_writes();
 
     // error completions with and without data, and count mismatches
     begin
@@ -1691,6 +2091,8 @@ module dsb_tb;
     checked_pair(3, 38);
     wait_idle(4000, "reads after unknown tags");
     check_counters();
+
+    error_tag_reused();
 
     // a late completion after rst_n finds its tag unused
     steer_tenant(2, 2);
