@@ -8,11 +8,13 @@ reported only faults they could show, each with a failing case. Their findings R
 were fixed in the plan. A second review of the plan found six more cases, S1 to S6, which
 were fixed the same way. No requirement was eased.
 
-The last column names the check that covers each case. Testbench runs are workload,
-latency, order, balance, backpressure, errors, ring, reset_alone, reset_min and clocks.
-The two Murphi models run under ``make model``. The trial placement, the clock tree run,
-the IR run and the first synthesis come later, and the rows that rest on them stay open
-until their results are recorded in ``runs/``.
+The last column names the check that covers each case. The testbench runs are workload,
+latency, order, balance, backpressure, errors, ring, reset_alone, reset_min and clocks,
+and all ten pass. The two Murphi models pass under ``make model``, and the first
+synthesis is recorded in ``runs/``. A row is covered once the checks that it names exist
+and pass, and open where one of them is still to come or does not pass yet. Apart from
+the four-state reset check under R4, the open checks are layout runs, and they stay open
+until the final layout's results are recorded in ``runs/``.
 
 
 First review
@@ -34,8 +36,8 @@ First review
        1,882 ps where silicon has 941 ps.
      - Both divided clocks come from clock gates on clk_core with enables from the
        counter, and clk_cmd passes only pulses that clk_link also passes.
-     - clocks run, which checks every clk_cmd rise against clk_link and clk_core rises,
-       and generated clocks whose edges match the simulated waveform
+     - covered by the clocks run, which checks every clk_cmd rise against clk_link and
+       clk_core rises, and generated clocks whose edges match the simulated waveform
    * - R2
      - serious
      - A flop divider (about 70 ps) and a test multiplexer (about 43 ps) put the west
@@ -53,8 +55,9 @@ First review
      - A reset synchronizer per domain, cleared asynchronously, gates every valid and
        ready output. The divider keeps clocking in reset, with both gates forced open
        and the counter held at 0.
-     - reset_alone and reset_min runs, which assert ``rst_n`` in each clk_core phase of
-       a clk_cmd cycle with traffic on every port and check that nothing is taken
+     - covered by the reset_alone and reset_min runs, which assert ``rst_n`` in each
+       clk_core phase of a clk_cmd cycle with traffic on every port and check that
+       nothing is taken
    * - R4
      - serious
      - After ``rst_n`` alone the flow-state macro still holds flow 5 on its link with
@@ -64,9 +67,9 @@ First review
      - Valid vectors in flops for the flow-state and affinity memories, cleared by
        ``rst_n``, and our own models of all four macro types with a write that replaces
        the word.
-     - reset_alone run, which reuses the same flows after the reset, the four-state
-       reset check, and the ring run, which rewrites an affinity entry with fewer ones
-       and reads it back
+     - covered by the reset_alone run, which reuses the same flows after the reset,
+       and the ring run, which rewrites an affinity entry with fewer ones and reads it
+       back, and open for the four-state reset check
    * - R5
      - serious
      - Outstanding counts in the flow-state macro need a read and a write per command
@@ -75,8 +78,8 @@ First review
      - The macro holds the link, next sequence and statistics only. Reads are
        outstanding until released, by comparison with the ROB's release sequence, and
        writes by a search of the flow's current link.
-     - balance run, which moves flows at full rate, and the Murphi message model, which
-       checks that no flow moves with a chunk outstanding
+     - covered by the balance run, which moves flows at full rate, and the Murphi
+       message model, which checks that no flow moves with a chunk outstanding
    * - R6
      - serious
      - A dropped 1 KB write (reserved bit set) followed by a valid 512-byte write. The
@@ -85,8 +88,8 @@ First review
      - A dropped write with data pushes a discard entry and its beats are discarded
        through tlast. tlast is checked against the length, mismatches are counted and
        the stream lines up again at the next command.
-     - errors run, with a dropped write, an early tlast and a late tlast, each followed
-       by checked writes
+     - covered by the errors run, with a dropped write, an early tlast and a late
+       tlast, each followed by checked writes
    * - R7
      - serious
      - Group 20 of flow F is picked in cycle p, the successor search at p + 1 finds
@@ -94,8 +97,8 @@ First review
        and then every read.
      - A release sequence per flow. A group is head at install when its tag equals the
        release sequence, with a bypass for a pick of its flow in the same cycle.
-     - Murphi pipeline model with install and pick at every offset, and the order run
-       with a read issued while its predecessor releases
+     - covered by the Murphi pipeline model, with install and pick at every offset,
+       and the order run, with a read issued while its predecessor releases
    * - R8
      - serious
      - With one store-and-forward staging entry per link, an entry is busy about 26
@@ -105,8 +108,8 @@ First review
        specification derives the rates, and the write target is measured with
        commands of at most ``WR_STAGE_DEPTH`` chunks over four links, with the 4 KB
        rate printed for information.
-     - workload run (``wr_gbytes_per_s``, ``wr_4k_gbytes_per_s``) and the derivation in
-       *DSB specification*, section Rates and sizes
+     - covered by the workload run (``wr_gbytes_per_s``, ``wr_4k_gbytes_per_s``) and
+       the derivation in *DSB specification*, section Rates and sizes
    * - R9
      - serious
      - Bands and macro rows of 35 + 84 + 84 + 35 um in a 249 um core leave 11 um
@@ -115,53 +118,55 @@ First review
      - Abutted macro rows, the group table and picker in the west band, link bands of
        about 44 um with staging spreading into the corners, and the outline taken from
        the first synthesis.
-     - trial placement, with utilization per region, congestion map and picture (open)
+     - open, trial placement with utilization per region, congestion map and picture
    * - R10
      - serious
      - Without clock gating about 22,000 load multiplexers bring synthesis near 72,000
        cells, and about 12,000 hold buffers come on top after layout.
      - One clock gate per 512-bit beat or table row, hold buffers in the estimate, and a
        count at the first synthesis before ``WR_STAGE_DEPTH`` is set.
-     - first synthesis count in ``runs/`` (open)
+     - covered by the first synthesis, 118,957 cells and 51,477 flops at depth 1,
+       recorded in ``runs/``
    * - R11
      - serious
      - An error completion without data never fills its group, so the flow's head never
        releases and every read stops once the 128 groups are used.
      - An error completion closes its group and frees its tag, and the chunk is released
        with the error flag.
-     - errors run
+     - covered by the errors run
    * - R12
      - moderate
      - ``trn_rd_tready`` would have to hold or advance about 525 output flops within
        248 ps after the 612 ps budget, 14 ps short.
      - A ready input drives only its valid flop and a few read-pointer copies, and each
        512-bit output is a 2:1 multiplexer of a two-entry buffer.
-     - trial placement timing on ``trn_rd_tready`` and the other ready pins (open), and
-       the backpressure run for the function
+     - covered by the backpressure run for the function, and open for the placed
+       timing on ``trn_rd_tready`` and the other ready pins
    * - R13
      - moderate
      - Two 4 KB reads on flows A and B released interleaved make one tlast-ended packet
        with data of both, which AXI4-Stream allows only with different TIDs.
      - ``trn_rd_tid`` carries the flow.
-     - order run, which checks the packets of each TID
+     - covered by the order run, which checks the packets of each TID
    * - R14
      - moderate
      - A 10-bit stamp at clk_link wraps after 1.93 us, so a 2.1 us latency reads as
        0.17 us and the balancer prefers the slowest link.
      - A unit of 8 clk_link cycles (15.06 ns), saturation at 1,023 units (15.4 us) and
        a 2-bit wrap count per tag.
-     - balance run with one slow link
+     - covered by the balance run with one slow link
    * - R15
      - moderate
      - A figure named rd_gbps reads as gigabits per second, one eighth of 68 GB/s.
      - The figures are named ``rd_gbytes_per_s`` and ``wr_gbytes_per_s``.
-     - workload run, which prints the names that the sign-off targets use
+     - covered by the workload run, which prints the names that the sign-off targets
+       use
    * - R16
      - moderate
      - M6 and M8 are both horizontal, so M8 supply pins meet M6 straps only where they
        overlap, and the IR check has no real path.
      - Vertical M7 straps between M6 and M8.
-     - IR run with the feed points at the M8 pins (open)
+     - open, IR run with the feed points at the M8 pins
    * - R17
      - moderate
      - A completion from before an ``rst_n`` alone arrives after it and hits a reused
@@ -169,7 +174,7 @@ First review
      - Controllers reset their application side with ``rst_n`` and drop old
        completions, as the integration notes say, and beats for a free tag are dropped
        and counted.
-     - errors run with an unknown tag
+     - covered by the errors run with an unknown tag
 
 
 Second review
@@ -193,8 +198,8 @@ Second review
      - ``phase_link`` and ``phase_cmd`` outputs, registered, high in each clk_core cycle
        that ends with a divided clock's rise. Controllers and queue managers align to
        them.
-     - clocks run, which checks both outputs against the divided edges after reset and
-       after a scan shift
+     - covered by the clocks run, which checks both outputs against the divided edges
+       after reset and after a scan shift
    * - S2
      - serious
      - A zero-length write is dropped. If it pushed a discard entry like other dropped
@@ -202,8 +207,8 @@ Second review
        shift every later write.
      - A dropped command of length 0 owns no transport beats and pushes no discard
        entry.
-     - errors run, with a zero-length read and a zero-length write each followed by
-       checked writes
+     - covered by the errors run, with a zero-length read and a zero-length write
+       each followed by checked writes
    * - S3
      - moderate
      - A read accepted by a controller just before ``rst_n`` completes after the reset,
@@ -212,15 +217,15 @@ Second review
      - Controllers discard completions of requests accepted before ``rst_n``, or hold
        ``req_ready`` low until they have drained. Beats for a free tag are dropped and
        counted.
-     - errors run with a completion to a free tag, counted in CNT_CPL_UNKNOWN, and the
-       reset_alone run, whose link model drops old completions
+     - covered by the errors run, with a completion to a free tag counted in
+       CNT_CPL_UNKNOWN, and the reset_alone run, whose link model drops old completions
    * - S4
      - moderate
      - A link that saw one slow burst keeps its high latency average once it falls idle,
        since only completions update it, and flows never return to it.
      - While a link has no read tag in use, its average decays by an eighth every 256
        clk_link cycles.
-     - balance run, in which flows return home after a slow period
+     - covered by the balance run, in which flows return home after a slow period
    * - S5
      - serious
      - With a registered ready, a beat presented in the cycle after the block's buffer
@@ -229,8 +234,8 @@ Second review
      - Pin registers with a skid entry on every input stream, and on every output
        stream a two-entry buffer whose ready drives only the valid flop and a few
        read-pointer copies.
-     - backpressure run, with random ready and valid gaps on every port and every beat
-       checked once, and trial placement timing at the ready pins (open)
+     - covered by the backpressure run, with random ready and valid gaps on every port
+       and every beat checked once, and open for the placed timing at the ready pins
    * - S6
      - serious
      - A 128 KB read has 256 chunks, so its lookup leaves the flow's next sequence equal
@@ -238,5 +243,60 @@ Second review
        emits the chunks. A move then breaks the rule that a flow moves only with
        nothing outstanding.
      - A read held in the splitter with chunks left to emit counts as outstanding.
-     - balance run, with back-to-back 128 KB reads of one flow and a move attempted
-       between them
+     - covered by the balance run, with a 64-byte read behind a 128 KB read still held
+       in the splitter and the tenant moved, once with 256 chunks and nothing released
+       yet, and once with 257 chunks and chunk 0 released
+
+
+Cases from the ordering models
+==============================
+
+The two Murphi models found the seven failing cases below. The rule that each one fixed
+is in *DSB specification*, section Ordering models, and every case is now a case of the
+named testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - case
+     - failing case
+     - rule
+     - covered by
+   * - M1
+     - A read of 256 chunks counted at lookup but not yet emitted leaves the next
+       sequence equal to the release sequence, and the flow moves.
+     - 8-bit sequences against 128 groups, and a read held in the splitter counts as
+       outstanding.
+     - balance run, a 64-byte read behind a 128 KB read held in the splitter
+   * - M2
+     - A write chunk in the splitter's chunk register is in no link queue yet, so a
+       read of its flow looked up in that cycle sees the flow idle and moves it.
+     - The outstanding test covers both splitter stages and the chunk register.
+     - balance run, a read following a still-outstanding write of its flow
+   * - M3
+     - A dropped write's discard entry pushed at decode overtakes the route entry of a
+       write still in the splitter, and that write's beats are discarded.
+     - The discard entry is pushed in turn.
+     - errors run, a dropped write between two good ones
+   * - M4
+     - A zero-length write with a discard entry swallows the next write's beats.
+     - A zero-length write pushes no discard entry.
+     - errors run, zero-length writes before checked writes
+   * - M5
+     - A beat sent after an error beat lands in the group of the request that reused
+       the tag.
+     - An error beat closes its tag at once, and the controller sends nothing more on
+       it.
+     - errors run, an error beat without ``cpl_last`` and the tag reused
+   * - M6
+     - The group offer and ``lq_ready`` show a chunk one link edge late, so a chunk in
+       the next cycle takes the same group or overfills the queue.
+     - The splitter allows for the late registers.
+     - backpressure run, a full link queue under held ``req_ready``
+   * - M7
+     - A group installed in the cycle of its predecessor's pick misses the successor
+       search and never becomes head.
+     - The head test at install, with a bypass for a pick in the same cycle.
+     - latency run, back-to-back single-beat reads with the first completion delayed,
+       and order run, chunks completed out of order with a swept delay

@@ -95,7 +95,9 @@ Host controllers:
 - Follow ``phase_link`` as above, and keep valid and data stable until the transfer.
 - Return the beats of one tag in address order with ``cpl_last`` on the final one, and
   send nothing more for a tag after the beat that closed it, whether by ``cpl_last`` or
-  by ``cpl_err``.
+  by ``cpl_err``. An error beat closes its tag at once. A stray later beat is dropped and
+  counted as unknown while the tag is free, but once the tag has gone to a new request it
+  lands in that request's group and corrupts its data.
 - Discard completions of requests accepted before an ``rst_n`` assertion, or hold
   ``req_ready`` low until they have drained. After the reset their tags are free and may
   soon belong to new requests.
@@ -105,6 +107,9 @@ Queue managers:
 - Follow ``phase_cmd`` and send commands that keep the rules of *DSB interface*, section
   Commands (no reserved bit set, address and length multiples of 64 bytes, a length
   other than 0, no wrap past 2^64). Other commands are dropped and counted.
+- Issue reads ahead of writes where the read rate matters. Commands are handled in order,
+  so a write whose data have not yet arrived on ``trn_wr`` holds the reads behind it on
+  its link.
 
 Transport engines:
 
@@ -126,10 +131,11 @@ Test mode and scan
 Scan uses one test clock, clk_scan, at 100 MHz on the ``clk_core`` pin. With
 ``test_mode`` at 1 both divider gates pass every pulse and the ring clock multiplexer
 selects clk_core, and ``scan_en`` opens every data clock gate. Eight chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location in layout, about 4,500 flops
-each. The reset synchronizers are not on the chains. Only shift is constrained, as the
-``shift`` mode. A reset with ``test_mode`` back at 0 must follow scan, so that the block
-starts again from a known divider phase.
+``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location in layout within each clock
+domain. In the trial placement the longest two have about 9,370 flops each. The reset
+synchronizers are not on the chains. Only shift is constrained, as the ``shift`` mode. A
+reset with ``test_mode`` back at 0 must follow scan, so that the block starts again from
+a known divider phase.
 
 
 Hand-off views

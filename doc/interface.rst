@@ -354,9 +354,12 @@ has as many beats as its header says, with ``req_last`` on the last, and the hea
 the same on every beat. A write request starts only when staging holds the whole chunk,
 so its beats leave on consecutive clk_link cycles whenever ``req_ready`` is high. The
 requests of one link leave in the order in which the splitter emitted their chunks.
+Commands are handled in the order of acceptance, so a write whose data have not yet
+arrived on ``trn_wr`` holds every request behind it on its link, reads included.
 
 Each link has 64 read tags. A read request takes the lowest free tag. The tag is in use
-from the request until its completion closes.
+from the request until its completion closes. A read chunk whose link has all 64 tags in
+use waits for a free tag, and the requests behind it wait too.
 
 
 Completions
@@ -377,12 +380,14 @@ is high. Each beat is handled as follows.
   CNT_CPL_UNKNOWN[N] counts it.
 
 A chunk with the error flag still leaves ``trn_rd`` with its full number of beats and
-``trn_rd_tuser`` at 1 on each. The data of beats that were not written are undefined.
+``trn_rd_tuser`` at 1 on each. Beats written before the error beat or the mismatch keep
+their data, and only the beats that were not written are undefined.
 
 Once a tag has closed, it can be given to the next read request of that link. A
-controller therefore sends no beat of a tag after the beat that closed it. A beat sent
-anyway counts as unknown while the tag is free, and lands in the new request's group once
-the tag has been reused.
+controller therefore sends no beat of a tag after the beat that closed it, which after an
+error beat means no further beat at all. A beat sent anyway is dropped and counts as
+unknown while the tag is free, and lands in the new request's group once the tag has been
+reused.
 
 
 Transport streams
@@ -484,6 +489,12 @@ A flow is outstanding when its entry is valid and any of these holds:
 - a write chunk of the flow is in the splitter, in its link's queue or staging, or on
   its way out of the link, until its last beat leaves.
 
+A flow's release sequence advances in the clk_core cycle after its chunk is picked for
+release, before the chunk's beats leave ``trn_rd``. A read therefore stops counting as
+outstanding once its last chunk has been picked, and the flow may move from then on. The
+picked chunk's data are already in the ROB and leave ahead of any later chunk of the
+flow, so the read order holds across the move.
+
 Link choice
 -----------
 
@@ -511,13 +522,16 @@ out_beats counts the beats of read chunks from their emission until their tag cl
 the beats of write chunks from their emission until each beat leaves. A lookup may see
 loads up to 3 clk_link cycles old.
 
-The latency time unit is 8 clk_link cycles. A read request takes a 10-bit time stamp. When
-its tag closes, the sample is the elapsed time in units, saturating at 1,023, and correct
-past a wrap of the stamp counter (a 2-bit wrap count per tag). The link then updates a
-13-bit accumulator, lat_acc <= lat_acc - (lat_acc >> 3) + sample, and lat_avg is
-lat_acc[12:3]. While link N has no read tag in use, lat_acc decays every 256 clk_link
-cycles, lat_acc <= lat_acc - max(lat_acc >> 3, 1), down to 0. The first decay step comes
-at most 256 clk_link cycles after the last tag closed.
+The latency time unit is 8 clk_link cycles. A read request takes a 10-bit time stamp when
+its tag is allocated. When its tag closes, the sample is the elapsed time in units,
+saturating at 1,023, and correct past a wrap of the stamp counter (a 2-bit wrap count per
+tag). The link then updates a 13-bit accumulator, lat_acc <= lat_acc - (lat_acc >> 3) +
+sample, and lat_avg is lat_acc[12:3].
+
+While link N has no read tag in use, lat_acc decays at every tick of a free-running
+256-cycle clk_link counter, lat_acc <= lat_acc - max(lat_acc >> 3, 1), down to 0. A tick
+that falls in the cycle that applies a sample is skipped. The first decay step therefore
+comes at most 256 clk_link cycles after the last sample.
 
 Tag memory
 ----------
@@ -584,21 +598,25 @@ The ring carries one 64-bit message per clk_ring cycle with no back-pressure.
    * - 11
      - ERROR, invalid address or a write to a read-only register
 
-A message whose destination is not ``NODE_ID`` leaves on ``ring_out`` one clk_ring cycle
-later, unchanged. A message to ``NODE_ID`` with any op other than 1 or 2 is dropped.
+A message whose destination is not ``NODE_ID`` leaves on ``ring_out`` exactly one
+clk_ring cycle after it was sampled on ``ring_in``, unchanged. A message to ``NODE_ID``
+with any op other than 1 or 2 is dropped.
 
-A request (op 1 or 2) to ``NODE_ID`` is consumed and handled in this order.
+A request (op 1 or 2) to ``NODE_ID`` is consumed and handled in this order, so ERROR
+takes precedence over BUSY.
 
 1. If its address is not in the register map, or it writes a read-only register, the
-   node answers ERROR in the next cycle, in the slot that the request would have taken.
+   node answers ERROR exactly one clk_ring cycle after the request was sampled, in the
+   slot that the request would have taken.
 2. Otherwise, if an access is in flight, it answers BUSY in the same way.
-3. Otherwise the access crosses to clk_link and is carried out there. Its answer,
-   WRITE_ACK or READ_DATA, leaves in the first free ``ring_out`` slot after the access
-   is done. A slot is free when no message passes and no ERROR or BUSY is answered in it.
+3. Otherwise the node accepts the access, which crosses to clk_link and is carried out
+   there. Its answer, WRITE_ACK or READ_DATA, leaves in the first free ``ring_out`` slot
+   after the access is done. A slot is free when no message passes and no ERROR or BUSY
+   is answered in it.
 
 Every answer has the request's source as destination, ``NODE_ID`` as source and the
 request's address. ERROR, BUSY and WRITE_ACK carry data 0, and READ_DATA carries the value
-read. An access is in flight from its request until its answer has left.
+read. An access is in flight from its acceptance until its answer has left ``ring_out``.
 
 Registers
 ---------
@@ -659,7 +677,7 @@ Every register is reset by ``rst_n``, not by ``rst_ring_n``.
      - CNT_CPL_ERR
      - RO
      - 0
-     - 16, saturating, all links
+     - 16, the sum of the four links' counts, saturating
    * - 0x214-0x217
      - CNT_CPL_UNKNOWN[N]
      - RO
@@ -681,12 +699,13 @@ entry, and writing AFFINITY sets the entry valid. Reading FLOW_STATE of an inval
 returns 0. The counters count every event, also several in one cycle, until they saturate
 at 65,535.
 
-A ring write to AFFINITY is applied in a clk_link cycle in which the affinity memory is
-free, the balancer's write-back cycle, and a command whose lookup comes later uses the new
-entry. Seen at the ports, a command accepted on ``cmd_*`` after the WRITE_ACK has left
-``ring_out`` uses the new value, and one accepted before the WRITE arrived on ``ring_in``
-uses the old one. In between, the order is free. The same bounds hold for the other RW
-registers and for what a READ returns.
+A ring access to AFFINITY uses any clk_link cycle that is not a command's affinity read,
+and a command whose lookup comes later uses the new entry. A ring READ of FLOW_STATE goes
+ahead of a command that waits for its flow-state read. Seen at the ports, a command
+accepted on ``cmd_*`` after the WRITE_ACK has left ``ring_out`` uses the new value, and
+one accepted before the WRITE arrived on ``ring_in`` uses the old one. In between, the
+order is free. The same bounds hold for the other RW registers and for what a READ
+returns.
 
 
 Clocks and phase outputs
@@ -767,16 +786,26 @@ every ``lnkN_cpl_ready``, ``trn_rd_tvalid`` and every ``lnkN_req_valid`` are low
 the beat it was offering, which is lost with everything else in flight.
 
 The ring node is not reset by ``rst_n``. Messages for other nodes pass as usual. A ring
-access whose handshake is in flight, or one that arrives during the reset, is carried out
-after the reset ends and answered normally, so a ring WRITE then overrides the register's
-reset value. A second request meanwhile is answered BUSY.
+access that arrives during the reset is carried out after the release and answered
+normally, so a WRITE then overrides the register's reset value. A second request
+meanwhile is answered BUSY. An access already in flight when ``rst_n`` falls ends in one
+of two ways.
 
-The three domains leave reset together on one clk_core edge, 34 to 38 clk_core cycles
-after ``rst_n`` rises. That edge is also a clk_link and a clk_cmd edge. From the next
-cycle on, ``phase_link`` and ``phase_cmd`` follow the pattern above, the first clk_link
-rise comes 2 clk_core cycles after the release edge and the first clk_cmd rise 4 cycles
-after it. The ports then behave as after power-up. A ready output may be high in the
-first cycle of its domain, and a transfer taken then, on any port, is handled normally.
+- If the clk_link side had not yet carried it out, it is carried out after the release,
+  on the reset registers, and answered normally. A WRITE then overrides the reset value,
+  and a READ returns the reset value.
+- If the clk_link side had carried it out, it is answered with that result, WRITE_ACK
+  or READ_DATA with the value from before the reset. The reset clears what a WRITE wrote.
+
+The three domains leave reset together on one clk_core edge, 34 to 38 clk_core edges
+after ``rst_n`` rises. In this design it is the 35th or the 36th edge, since the
+synchronizer may take the rise at either of two edges. The release edge is also a
+clk_link and a clk_cmd edge. In the four clk_core cycles after it, ``phase_link`` reads
+0, 1, 0, 1 and ``phase_cmd`` reads 0, 0, 0, 1, and the pattern repeats from there. The
+first clk_link rise therefore comes 2 clk_core cycles after the release edge and the
+first clk_cmd rise 4 cycles after it. The ports then behave as after power-up. A ready
+output may be high in the first cycle after the release, and a transfer taken then, on
+any port, is handled normally.
 
 The minimum of 8 clk_core cycles is long enough because the reset forces both divider
 gates open. Every domain then clocks at the clk_core rate, and every synchronous reset
@@ -793,18 +822,18 @@ CNT_CPL_UNKNOWN[N], but one for a reused tag would land in the new request's gro
 rst_ring_n
 ----------
 
-``rst_ring_n`` resets the ring node alone, through a synchronizer on the ring clock. It
-leaves reset 2 clk_ring edges after ``rst_ring_n`` rises. Messages inside the node are
-lost, ``ring_out_valid`` is low during the reset, and messages on ``ring_in`` during the
-reset are lost too. Commands, data and completions go on as usual, and the registers keep
-their values. A register access already handed to clk_link is carried out there, but its
-answer is lost.
+``rst_ring_n`` resets the ring node alone, through a synchronizer on the ring clock. The
+node leaves reset 2 clk_ring edges after ``rst_ring_n`` rises and takes every request
+sampled from the third edge on, while one sampled earlier may be lost. Messages inside
+the node are lost, ``ring_out_valid`` is low during the reset, and messages on
+``ring_in`` during the reset are lost too. Commands, data and completions go on as
+usual, and the registers keep their values. A register access already handed to
+clk_link is carried out there, but its answer is lost.
 
-From the first clk_ring cycle after the release the node handles messages normally,
-except that it answers BUSY to every request until the handshake with clk_link is idle
-again. The minimum of 4 clk_ring cycles covers the node's pipeline and its side of the
-handshake with margin, because the synchronizer falls at once and every flop of the node
-resets on the first clk_ring edge.
+From then on the node handles messages normally, except that it may answer BUSY a few
+times, until the handshake with clk_link is idle again. The minimum of 4 clk_ring cycles
+covers the node's pipeline and its side of the handshake with margin, because the
+synchronizer falls at once and every flop of the node resets on the first clk_ring edge.
 
 test_mode
 ---------
@@ -829,7 +858,8 @@ second, and at 64 bytes a beat one beat per clk_core cycle is 68.0 GB/s.
      - measured as
    * - ``rd_gbytes_per_s``
      - at least 68.0
-     - read data on ``trn_rd`` over a sustained workload with ``trn_rd_tready`` high
+     - read data on ``trn_rd`` over a sustained workload with ``trn_rd_tready`` high,
+       with reads issued ahead of the writes
    * - ``wr_gbytes_per_s``
      - at least 68.0
      - write data taken on ``trn_wr``, with write commands of at most
@@ -845,6 +875,11 @@ second, and at 64 bytes a beat one beat per clk_core cycle is 68.0 GB/s.
 
 Back-to-back single-beat chunks of one flow leave ``trn_rd`` with no gap, and the
 testbench checks it with an assertion.
+
+Because a write waiting for its data holds the requests behind it on its link, a read
+stream mixed with writes keeps its rate only if the reads are issued ahead of the writes,
+as a DMA engine does to cover the read latency. The workload issues a few reads first,
+and the read figure is measured that way.
 
 
 Where requests meet
@@ -864,7 +899,8 @@ register, with their outcome or the statement that the order is free.
        same link. Its chunks take the following sequence tags, and all chunks of the
        first leave ``trn_rd`` before any chunk of the second. If the first is no longer
        outstanding, the link is chosen afresh and the read data still leave in command
-       order.
+       order. The first stops counting as outstanding once its last chunk has been
+       picked for release.
    * - two write commands of one flow
      - Their data arrive in command order. While the first is outstanding the second
        goes to the same link, behind it in the link's queue. The flow moves only after
@@ -874,13 +910,21 @@ register, with their outcome or the statement that the order is free.
      - While the write is outstanding the read goes to the same link, and its request
        leaves after the write's last beat, since a link sends requests in emission
        order.
+   * - a read behind a write on one link, of any flow
+     - The read's request leaves after the write's last beat. Until the write's data
+       have arrived on ``trn_wr``, the read waits.
+   * - a read request when all 64 tags of its link are in use
+     - It waits until a tag closes and then takes the lowest free tag. The requests
+       behind it on that link wait too.
    * - two flows on one host address
      - The block orders requests only within a flow. Between flows the order is free.
    * - completions of one ROB bank from four links
      - Every beat has its own slot, so the order of the writes does not change the
        result. The release read wins the bank, and which link goes first after it is
-       free. A beat that waits stays in its link's two-beat skid, and ``cpl_ready``
-       falls only while that skid is full.
+       free. A beat that waits stays in its link's two-beat crossbar skid, and
+       ``cpl_ready`` falls while the link's register toward the crossbar will hold its
+       beat for another cycle. The block takes every beat presented while
+       ``cpl_ready`` is high.
    * - a tag closed and reused
      - A closed tag may go to the next read request of its link as soon as it is
        free. Beats sent for the old request after the close are handled as
@@ -892,16 +936,17 @@ register, with their outcome or the statement that the order is free.
        one flow leave back to back. A chunk of another flow may leave between them, and
        the order among flows is free.
    * - a ring write to an affinity entry that the balancer is reading
-     - The write is applied in the balancer's write-back cycle. A command accepted
-       after the WRITE_ACK left uses the new entry, one accepted before the WRITE
-       arrived uses the old one, and in between the order is free.
+     - The write uses a clk_link cycle that is not a command's affinity read. A
+       command accepted after the WRITE_ACK left uses the new entry, one accepted
+       before the WRITE arrived uses the old one, and in between the order is free.
    * - a ring read of a flow's state during its command's lookup
-     - The READ returns the state either before or after the write-back, with the same
-       bounds as for a write.
+     - The READ goes ahead of a command waiting for its flow-state read. It returns the
+       state either before or after the command's write-back, with the same bounds as
+       for a write.
    * - two ring requests while one is in flight
      - The first is carried out and answered normally. Each later one is answered BUSY,
-       or ERROR if its address is invalid or it writes a read-only register, in the
-       cycle after it arrived.
+       or ERROR if its address is invalid or it writes a read-only register, exactly
+       one clk_ring cycle after it was sampled. ERROR takes precedence over BUSY.
    * - a zero-length command
      - It is dropped and counted, owns no ``trn_wr`` beats, produces nothing on
        ``trn_rd`` and leaves the flow state alone. The next beat on ``trn_wr`` belongs
@@ -910,9 +955,13 @@ register, with their outcome or the statement that the order is free.
      - The read has 256 chunks, so its lookup leaves the next sequence where it was.
        The flow still counts as outstanding while the splitter holds the read, so the
        next command goes to the same link even if the loads or the affinity now favour
-       another. All 256 chunks leave ``trn_rd`` before the next command's data.
+       another. All 256 chunks leave ``trn_rd`` before the next command's data. A
+       128 KB read that starts 64 bytes into a 512-byte block has 257 chunks, and the
+       same holds for it once its chunk 0 has been released.
    * - events for one counter from several links in one cycle
      - Every event counts, up to 65,535.
    * - a ring access during ``rst_n``
-     - It is carried out after the reset ends and answered normally, so a WRITE
-       overrides the reset value.
+     - One that arrives during the reset, or was in flight and not yet carried out on
+       the clk_link side, is carried out after the release, so a WRITE overrides the
+       reset value. One already carried out is answered WRITE_ACK, or READ_DATA with
+       the value from before the reset, and the reset clears what a WRITE wrote.

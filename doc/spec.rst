@@ -45,8 +45,8 @@ the next chunk fills in behind.
 
 Link weights, thresholds and affinity entries are written over a 64-bit ring at
 clk_ring. The ring node carries each register access into clk_link by a request and
-acknowledge handshake, and the balancer carries it out in a cycle in which its memories
-are free.
+acknowledge handshake, and the balancer carries it out between the commands' memory
+accesses.
 
 
 Units
@@ -154,7 +154,9 @@ in the low bits.
    * - ring, bal
      - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, back ``cfg_done``,
        ``cfg_rdata``, ``cfg_err``
-     - seen in clk_link, ``cfg_req`` and ``cfg_done`` are one-cycle pulses
+     - seen in clk_link, ``cfg_req`` and ``cfg_done`` are one-cycle pulses, and
+       ``cfg_wdata[39:32]`` is unused because no writable register is wider than
+       32 bits
 
 
 Clocks
@@ -306,10 +308,15 @@ The release runs as follows.
    * - 32 clk_core cycles later
      - the sequencer releases the inputs of the three domain synchronizers, which
        pass it on after their two stages
-   * - the release edge, 34 to 38 clk_core cycles after ``rst_n`` rises
+   * - the release edge, 35 or 36 clk_core edges after ``rst_n`` rises
      - ``rst_core_n``, ``rst_link_n`` and ``rst_cmd_n`` rise after the same edge,
-       ``cnt`` starts from 0, the first clk_link rise follows 2 clk_core cycles later
-       and the first clk_cmd rise 4 cycles later
+       ``cnt`` starts from 0, ``phase_link`` and ``phase_cmd`` read 0, 1, 0, 1 and
+       0, 0, 0, 1 from the next cycle, the first clk_link rise follows 2 clk_core
+       cycles later and the first clk_cmd rise 4 cycles later
+
+The release edge therefore falls 35 or 36 clk_core edges after ``rst_n`` rises, within
+the 34 to 38 that *DSB interface* allows. The spread of one edge comes from the first
+synchronizer, which may take the asynchronous rise at either of two edges.
 
 A divider with a free-running counter would be simpler, but we force the enables and hold
 the counter for three reasons. A counter without a reset stays unknown in four-state
@@ -352,13 +359,14 @@ Modes
      - ``test_mode`` and ``scan_en`` at 1, divider gates pass every pulse, the ring
        multiplexer selects clk_core
 
-In shift mode ``test_mode`` drives the test enable of the two divider gates and the
-select of the ring multiplexer, and ``scan_en`` drives the test enable of every data
-clock gate, so there is one test clock. Eight scan chains are stitched by location in
-layout, each within one clock domain where lengths allow. At the plan's 36,000 flops that is
-about 4,500 flops a chain, or 45 us per load at 100 MHz. ``test_mode`` changes only while
-``rst_n`` is low, so every return to functional mode ends with the release sequence and
-a known divider phase.
+In shift mode ``test_mode`` drives the test enable of the two divider gates and the select
+of the ring multiplexer, and ``scan_en`` drives the test enable of every data clock gate,
+so there is one test clock. Eight scan chains are stitched by location in layout, each
+within one clock domain, so their lengths follow the domains. In the trial placement there
+are four clk_core chains of about 7,980 flops, two clk_link chains of about 9,370, one
+clk_cmd chain of 645 and one clk_ring chain of 160. The longest take 94 us per load at
+100 MHz. ``test_mode`` changes only while ``rst_n`` is low, so every return to functional
+mode ends with the release sequence and a known divider phase.
 
 
 Memories
@@ -427,6 +435,83 @@ to read data and 50 ps of setup and hold on every input. Every figure below that
 through a macro is an estimate, and sign-off derates those instances by 10%.
 
 
+Unit timing
+===========
+
+Splitter and balancer
+---------------------
+
+The splitter has a lookup stage and an emit stage. A command popped from the command
+FIFO is checked and measured in the lookup stage while the balancer reads its tenant's
+affinity. It moves to the emit stage as the balancer reads its flow state, waits there
+one clk_link cycle for the link choice and the write-back, and then sends its chunks to
+that link. Read chunks leave one per clk_link cycle, so a read command of n >= 2 chunks
+holds the emit stage for n + 1 clk_link cycles, and single-chunk commands pass at one
+every two clk_link cycles, the rate of the command port. Write chunks leave at most every
+second clk_link cycle, because each route push has to show in ``rt_ready`` before the
+next. An 8-beat write chunk takes four clk_link cycles on the transport anyway. In the
+workload the link queues set the pace, not the splitter.
+
+The ROB offers a free group from a clk_core register that changes at every clk_link
+edge, and a take in a link cycle takes the group offered at that cycle's start. The ROB
+sees the take only in the next clk_core cycle, so its next offer also leaves out the
+group that it offered before. ``lq_ready`` does not yet show a chunk sent in the previous
+link cycle, so the splitter then also wants room for it in the queue entries that it
+sees on ``lk_q_valid``. With these two rules, read chunks need no empty cycle between
+them.
+
+Ring accesses to the affinity memory use any clk_link cycle that is not a command's
+affinity read. A ring read of the flow state goes ahead of a command that waits for its
+flow-state read, and each such read holds the splitter for one cycle.
+
+Reorder buffer
+--------------
+
+A group is eligible once all its beats are written and it is its flow's head. The picker
+is round robin in two levels, over eight blocks of sixteen groups, and takes one eligible
+group in a clk_core cycle in which the release read is idle or reads its last beat, so
+the beats of successive chunks leave without a gap. The flow's release sequence advances
+in the cycle after the pick, before the chunk's beats leave. From then on the balancer
+sees the chunk as released. Its data are already in the ROB and leave ahead of anything
+later of the flow, so the flow may move.
+
+Completion intake
+-----------------
+
+Each link's completion port has a pin register, a skid entry behind it and a register
+toward the crossbar (``cb_*``), which holds its beat while ``xb_ready`` is low. The
+crossbar has a two-beat skid per link in front of the banks, and the release read wins a
+bank. ``lnkN_cpl_ready`` falls while the register toward the crossbar will hold its beat
+into the next link cycle. A one-cycle collision of a link's skid head with the release
+read therefore costs the host one clk_link cycle. At the full read rate of four links in
+the workload, about 19% of the cycles on each link are refused this way. A third skid
+beat per link would bring that to about 3%, for about 2,100 flops. We do not build it,
+because the read target is met without it.
+
+A beat past a tag's expected count is dropped in the link. It makes no transfer to the
+crossbar, or, when it carries ``cpl_last``, a transfer that closes the group with the
+error flag and writes nothing.
+
+Ring node
+---------
+
+The ring node checks a request against the register map in the cycle in which it is
+sampled, and sends ERROR or BUSY one clk_ring cycle later, like a passing message. It
+holds an accepted access and hands it to clk_link by a four-phase request and acknowledge
+through two-flop synchronizers. The balancer carries the access out. It checks the
+address again and answers ``cfg_err`` for an invalid address or a write to a read-only
+register, and the node then sends ERROR. The answer leaves in the first free
+``ring_out`` slot once the handshake is idle again. With the ring idle, a WRITE or READ
+is answered about 9 to 11 clk_ring cycles after it was sampled.
+
+The handshake flops on each side are cleared only when both resets are asserted. Under
+``rst_n`` alone the clk_link side clears its wait for the balancer but keeps its
+acknowledge. An access that the balancer lost in its reset therefore starts again after
+the release, on the reset registers, and one that it had finished still returns its
+answer, although the reset clears what a write wrote. After ``rst_ring_n`` alone the node
+answers BUSY until the clk_link side has finished any access that was under way.
+
+
 Rates and sizes
 ===============
 
@@ -439,21 +524,23 @@ One beat is 64 bytes, so the transport at one beat per clk_core cycle carries
 its link while anything of it is outstanding. So a write command of several chunks goes
 out on one link, and it can never move faster than 34.0 GB/s.
 
-To reach the transport rate, writes must be spread over the links in commands of at
-most ``WR_STAGE_DEPTH`` chunks, so that each command fits in its link's staging. Take
-depth 1, 512-byte commands and four links in turn. A link's staging fills in 8 clk_core cycles. The request starts s cycles later
-(the crossing into clk_link and the request register, a few cycles set by the RTL) and
-its 8 beats leave in 16 cycles. The link is free again after 8 + s + 16 cycles, and the
-intake comes back to it after 4 x 8 = 32 cycles, so the transport never waits while s is
-at most 8. With three links in turn the intake returns after 24 cycles, and since slots
-are freed beat by beat, the next fill still keeps behind the drain while s is at most
-about 8. Two links are not enough, because together they drain exactly one beat per
-clk_core cycle and every chunk adds its wait s. We measure with four.
+To reach the transport rate, writes must be spread over the links in commands of at most
+``WR_STAGE_DEPTH`` chunks, so that each command fits in its link's staging. Take depth 1,
+512-byte commands and four links in turn. A link's staging fills in 8 clk_core cycles. The
+request starts s cycles later (the crossing into clk_link and the request register, a few
+cycles set by the RTL) and its 8 beats leave in 16 cycles. The link is free again after
+8 + s + 16 cycles, and the intake comes back to it after 4 x 8 = 32 cycles, so the
+transport never waits while s is at most 8. With three links in turn the intake returns
+after 24 cycles, and since slots are freed beat by beat, the next fill still keeps behind
+the drain while s is at most about 8. Two links are not enough, because together they
+drain exactly one beat per clk_core cycle and every chunk adds its wait s. We measure with
+four.
 
 Commands arrive at most one per clk_cmd cycle, and 68.0 GB/s / 265.625 MHz = 256 bytes.
 So the transport rate also needs commands of 256 bytes or more on average, in either
-direction. The splitter emits one chunk per clk_link cycle, which needs 128 bytes a
-chunk on average, a weaker bound.
+direction. The splitter emits read chunks at one per clk_link cycle and write chunks at
+one every second clk_link cycle, which needs 128 bytes a read chunk and 256 bytes a
+write chunk on average, no more than the command port already needs.
 
 A 4 KB write is eight chunks on one link, and its data arrive on the transport in command
 order, so the intake waits for that link until the command's last chunk is whole in
@@ -469,8 +556,10 @@ commands on different links, we expect for one 4 KB command:
   8 + s + 96 = 107 cycles, or 41 GB/s.
 
 These are estimates. The workload run prints the measured figure as
-``wr_4k_gbytes_per_s``, for information only. The 68.0 GB/s write target is measured
-with commands of at most ``WR_STAGE_DEPTH`` chunks spread over the four links.
+``wr_4k_gbytes_per_s``, for information only, and at depth 1 it measures 26.88 GB/s, below
+the estimate. The 68.0 GB/s write target is measured with commands of at most
+``WR_STAGE_DEPTH`` chunks spread over the four links, and the workload run gives
+68.00 GB/s for it.
 
 Read rate and ROB bandwidth
 ---------------------------
@@ -481,8 +570,9 @@ accesses a cycle in all. At 68.0 GB/s in and out, the ROB does on average one wr
 completion beat) and one release read per cycle, half of what the banks can do. When all
 four links deliver at their full rate together, the demand is two writes and one read a
 cycle, three quarters of the banks. The release read wins a bank, and a completion beat
-that loses waits in its link's two-beat skid. ``lnkN_cpl_ready`` falls only while that
-skid is full.
+that loses waits in its link's two-beat skid, at the cost described under Completion
+intake. The workload run gives 68.00 GB/s of reads, with a few reads issued ahead of the
+writes, since a write that waits for its data holds the reads behind it on its link.
 
 The 128 groups hold 128 x 512 B = 64 KB of read data in flight. At 68.0 GB/s that covers
 65,536 B / 68.0 GB/s = 0.96 us from a read's issue to its release, with 512-byte chunks.
@@ -509,7 +599,8 @@ pipeline is built for the following steps, each on one clk_core edge.
    * - E0 + 2
      - the link presents it to the crossbar at the next link edge
    * - E0 + 3
-     - the crossbar takes it, in the first core cycle after the link edge
+     - the crossbar takes it into the link's skid, in the first core cycle after the
+       link edge
    * - E0 + 4
      - the beat is written into its bank, and the group is marked complete
    * - E0 + 5
@@ -518,17 +609,18 @@ pipeline is built for the following steps, each on one clk_core edge.
    * - E0 + 6
      - the bank read of the chunk's first beat
    * - E0 + 7
-     - the read register takes the macro output
+     - the macro output enters the output queue
    * - E0 + 8
-     - the output register loads, and ``trn_rd_tvalid`` is high after this edge
+     - the output buffer loads, and ``trn_rd_tvalid`` is high after this edge
    * - E0 + 9
      - the first beat transfers
 
-That gives 9 cycles, one inside the limit. A bank conflict on the last beat's write or on
-the first beat's read costs one cycle, and with other traffic the chunk may also wait for
-the picker, but neither happens without contention. The two steps through the macros
-(E0 + 4 and E0 + 6 to E0 + 7) rest on the typical-only macro timing, so their margins are
-estimates.
+That gives 9 cycles, one inside the limit, and the latency run measures 9 as its maximum,
+also for two back-to-back reads of one flow whose completions cross. A bank conflict on
+the last beat's write or on the first beat's read costs one cycle, and with other traffic
+the chunk may also wait for the picker, but neither happens without contention. The two
+steps through the macros (E0 + 4 and E0 + 6 to E0 + 7) rest on the typical-only macro
+timing, so their margins are estimates.
 
 Groups, tags and sequence numbers
 ---------------------------------
@@ -881,20 +973,98 @@ outputs carry none of these prefixes, so none of these budgets applies to them.
 Ordering models
 ===============
 
-Two small Murphi models check the ordering rules ahead of the RTL of ``dsb_rob``,
-``dsb_split`` and ``dsb_bal``, and ``make model`` runs them. The message model covers
-commands, chunks, requests, out-of-order and error completions, releases, flow moves and
-dropped commands. The pipeline model follows the group install, the pick and the release
-sequences cycle by cycle. Their findings, the choices they forced and what each model
-leaves out are recorded here as the models are run.
+Two small Murphi models check the ordering rules, and ``make model`` runs them. The
+message model follows commands, chunks, requests, out-of-order and error completions,
+releases, flow moves and dropped commands as messages between the units. It checks that
+every group and tag has one owner, that data reach the right chunk and beat, that each
+flow's chunks are released in command order, that a flow moves only with nothing of it
+left in the block, and that there is no deadlock. The pipeline model follows the group
+install, the pick, the release sequences and the balancer cycle by cycle, with a clk_link
+edge at every second clk_core cycle, and checks the head marking, the sequence windows and
+the outstanding test.
+
+The models fixed the rules below. Each was taken out of a copy of its model, which then
+failed.
+
+1. Sequences have 8 bits against 128 groups, so emitted but unreleased read chunks never
+   fill the sequence space, and a read held in the splitter counts as outstanding for the
+   chunks that are counted but not yet emitted.
+2. The outstanding test covers the read commands in both splitter stages and a write
+   chunk in the splitter's chunk register, which no link queue holds yet.
+3. A dropped write with data pushes its discard entry in turn, behind the route entries
+   of the writes ahead of it in the splitter.
+4. A zero-length write pushes no discard entry.
+5. An error beat closes its tag at once, and the controller sends no further beat of
+   that tag.
+6. The group offer and ``lq_ready`` are registers that show a chunk only one link edge
+   later, and the splitter must allow for that.
+7. The head test at install compares the group's tag with the flow's release sequence in
+   that clk_core cycle, with a bypass for a pick of the flow's previous tag in the same
+   cycle.
+
+The pipeline model allows for rule 6 by an empty link cycle after every chunk. The RTL
+keeps that empty cycle only after a write chunk, for the route FIFO. Read chunks follow
+each other by the two rules given under Unit timing instead, which the model does not
+contain, so that path rests on the testbench.
+The models leave out link loads, latency averages, thresholds and affinity (a flow that
+is free to move may get any link), the ring node, resets, tlast mismatches, malformed
+completion counts, the crossbar and the banks. The pipeline model also leaves out write
+staging and read tags. Chunks have at most two beats, and a busy period holds at most
+three commands in the message model and two in the pipeline model. Every case that the
+models found is also a testbench case, as *DSB design review* lists. With four threads
+each, both models finish well inside the five-minute limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - model
+     - states
+     - rules fired
+     - time (s)
+   * - message
+     - 4,355,366
+     - 17,185,788
+     - 53
+   * - pipeline
+     - 3,820,848
+     - 17,675,762
+     - 150
 
 
 Sizes
 =====
 
-The sizes above are estimates. The first synthesis count, cells by kind and
-area, will be recorded in ``runs/``, and ``WR_STAGE_DEPTH`` and the outline are set from
-it.
+The first synthesis of the full RTL at ``WR_STAGE_DEPTH`` = 1 gave the figures below.
+The count by unit is in the run record *First synthesis and the staging depth* in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - first synthesis
+   * - cells
+     - about 50,000
+     - 118,957
+   * - flops
+     - 36,000 (plan), 48,875 (register count above)
+     - 51,477
+   * - area with macros
+     - 41,921 um2 (with layout's additions)
+     - 45,351 um2
+
+The plan's flop figure left out most of the 512-bit pipeline registers that the port
+timing structure needs, and the register count above comes within 6% of the result. Depth
+2 would add 4,096 staging flops and their read multiplexers to each link, about 6,000
+cells a link, and move the count further from the estimate. We therefore keep
+``WR_STAGE_DEPTH`` = 1, the setting nearer the 50,000 estimate.
+
+The trial placement uses a core of 321.84 x 267.84 um (86,202 um2) at 53.1% utilization
+and 1.202:1, in place of the 308 x 257 um derived under Area and outline. The outline and
+utilization remain estimates until RTL freeze.
 
 
 RTL freeze
