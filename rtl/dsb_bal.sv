@@ -235,7 +235,13 @@ module dsb_bal (
     end else begin
       if (register_access & request_write & ~request_error) begin
         if (request_address[2] == 1'b0) begin
-          link_weight[request_address[1:0]*8 +: 8] <= request_data[7:0];
+          // Decode the link rather than index the part-select. Yosys writes a variable
+          // part-select on the left as a select at a negative offset, which Verilator misreads.
+          for (int n = 0; n < 4; n++) begin
+            if (request_address[1:0] == 2'(n)) begin
+              link_weight[n*8 +: 8] <= request_data[7:0];
+            end
+          end
         end else if (request_address[0] == 1'b0) begin
           lat_weight <= request_data[7:0];
         end else begin
