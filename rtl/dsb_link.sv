@@ -328,15 +328,16 @@ module dsb_link #(
 
     assign load = out_push & (out_wr_ptr[0] == 1'(entry));
 
+    // the entries load in reset too, so req_hdr is never unknown
     dsb_clock_gate u_gate (
       .clk     (clk_link),
-      .en      (load),
+      .en      (load | ~rst_link_n),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      hdr_q <= out_hdr_in;
+      hdr_q <= {68{rst_link_n}} & out_hdr_in;
       data_q <= stage_data;
     end
 
