@@ -36,6 +36,8 @@ ci:
 	$(MAKE) check-floorplan
 
 include tools/flow.mk
+include tools/checks.mk
+include scripts/checks.mk
 include model/murphi/model.mk
 
 clean:
