@@ -34,6 +34,10 @@ ci:
 	$(MAKE) eq
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-reset-x
+	$(MAKE) check-clocks
+	$(MAKE) check-scan
+	$(MAKE) check-vt
 
 include tools/flow.mk
 include tools/checks.mk
