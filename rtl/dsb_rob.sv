@@ -518,10 +518,11 @@ module dsb_rob (
   end
 
   assign beat_valid = (fifo_count != 2'd0);
-  assign beat_data = fifo_data[fifo_read];
-  assign beat_last = fifo_last[fifo_read];
-  assign beat_flow = fifo_flow[fifo_read];
-  assign beat_error = fifo_error[fifo_read];
+  // explicit select, so the unused pointer value reads entry 0 rather than X
+  assign beat_data = (fifo_read == 2'd2) ? fifo_data[2] : (fifo_read == 2'd1) ? fifo_data[1] : fifo_data[0];
+  assign beat_last = (fifo_read == 2'd2) ? fifo_last[2] : (fifo_read == 2'd1) ? fifo_last[1] : fifo_last[0];
+  assign beat_flow = (fifo_read == 2'd2) ? fifo_flow[2] : (fifo_read == 2'd1) ? fifo_flow[1] : fifo_flow[0];
+  assign beat_error = (fifo_read == 2'd2) ? fifo_error[2] : (fifo_read == 2'd1) ? fifo_error[1] : fifo_error[0];
 
   // checks
   // A valid group outside the release register is head exactly when its sequence is the
