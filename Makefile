@@ -18,7 +18,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-mutants
 
 docs:
 	@for f in doc/*.rst tools/README.rst model/murphi/README.rst; do \
