@@ -1277,7 +1277,7 @@ module dsb_tb;
   // latency: one chunk at a time, completion returned at once
 
   task automatic run_latency();
-    watchdog_ns = 20000.0;
+    watchdog_ns = 40000.0;
     power_on();
     for (int t = 0; t < 4; t++) steer_tenant(t, t);
     set_links(100, 100, 1, 1, 0);
@@ -1299,6 +1299,81 @@ module dsb_tb;
     if (model.latency_count != 48) fail($sformatf("latency measured on %0d of 48 chunks", model.latency_count));
     if (model.latency_max > 10) fail($sformatf("completion latency %0d clk_core cycles, above 10", model.latency_max));
     back_to_back_reads();
+    latency_decay();
+  endtask
+
+  // lat_acc after some decay steps, for the bounds of an idle link's average
+  function automatic int decayed(int acc, int steps);
+    for (int i = 0; i < steps; i++) acc = dsb_latency_bounds::decay(acc);
+    return acc;
+  endfunction
+
+  // Slow reads give every link a nonzero LAT_AVG. One read per link is then
+  // held for 2,048 clk_link cycles, during which the average must not move,
+  // and after it closes the idle link decays for 8.5 x 256 clk_link cycles.
+  // The ring reads' clk_link side is placed to within a few cycles, and the
+  // tick phase is unknown, so 8 or 9 steps are allowed from the first value.
+  task automatic latency_decay();
+    logic [39:0] value;
+    logic [39:0] held [4];
+    logic [39:0] idle_start [4];
+    longint idle_edge [4];
+    longint request_edge;
+    set_links(100, 100, 400, 400, 0);
+    for (int n = 0; n < 4; n++) begin
+      send_read(n, 90 + n, allocate(64), 64);
+      send_read(n, 94 + n, allocate(512), 512);
+    end
+    wait_idle(4000, "slow reads");
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_LAT_AVG + 12'(n), value);
+      if (value == 0) fail($sformatf("LAT_AVG[%0d] still 0 after reads of 400 clk_link cycles", n));
+    end
+
+    // no decay while a tag is in use
+    set_links(100, 100, 2, 2, 0);
+    for (int n = 0; n < 4; n++) begin
+      link[n].hold = 1'b1;
+      send_read(n, 98 + n, allocate(64), 64);
+    end
+    for (int n = 0; n < 4; n++) wait_jobs(n, 1);
+    request_edge = core_edge;
+    for (int n = 0; n < 4; n++) reg_read(REG_LAT_AVG + 12'(n), held[n]);
+    while (core_edge < request_edge + 2 * 2048) @(core_sample);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_LAT_AVG + 12'(n), value);
+      if (link[n].jobs.size() != 1)
+        fail($sformatf("link %0d: held read closed before its LAT_AVG was read", n));
+      if (value !== held[n])
+        fail($sformatf("LAT_AVG[%0d] went from %0d to %0d while a read tag was in use", n, held[n], value));
+    end
+    for (int n = 0; n < 4; n++) link[n].hold = 1'b0;
+    wait_idle(2000, "held reads");
+
+    // decay of an idle link
+    wait_core(16);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_LAT_AVG + 12'(n), idle_start[n]);
+      idle_edge[n] = ring_taken_edge;
+      if (idle_start[n] < 16)
+        fail($sformatf("LAT_AVG[%0d] = %0d after a read of 2,048 clk_link cycles", n, idle_start[n]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      int low;
+      int high;
+      longint link_cycles;
+      while (core_edge < idle_edge[n] + 2 * (2048 + 128) - 4) @(core_sample);
+      reg_read(REG_LAT_AVG + 12'(n), value);
+      link_cycles = (ring_taken_edge - idle_edge[n]) / 2;
+      low = decayed(8 * int'(idle_start[n]), int'((link_cycles + 8) / 256) + 1) >> 3;
+      high = decayed(8 * int'(idle_start[n]) + 7, int'((link_cycles - 8) / 256)) >> 3;
+      if (int'(value) < low || int'(value) > high)
+        fail($sformatf("LAT_AVG[%0d] decayed from %0d to %0d in %0d idle clk_link cycles, expected %0d to %0d", n,
+                       idle_start[n], value, link_cycles, low, high));
+      else
+        $display("%t latency: LAT_AVG[%0d] decayed from %0d to %0d in %0d idle clk_link cycles", $realtime, n,
+                 idle_start[n], value, link_cycles);
+    end
   endtask
 
   // Two 64-byte reads of one flow in consecutive clk_cmd cycles, the first
@@ -1402,6 +1477,22 @@ module dsb_tb;
     if (reversed != tries) fail($sformatf("chunk 1 completed first in only %0d of %0d 1 KB reads", reversed, tries));
   endtask
 
+  // One 64-byte read on every flow, then one more on each odd flow, then one
+  // more on every flow, each pass drained before the next, so each flow's
+  // release sequence must have advanced by exactly its own reads.
+  task automatic every_flow();
+    set_links(100, 100, 2, 12, 1);
+    rd_ready_percent = 100;
+    for (int pass = 1; pass <= 3; pass++) begin
+      for (int f = 0; f < 256; f++) begin
+        if (pass == 2 && f % 2 == 0) continue;
+        send_read(f % 4, f, allocate(64), 64);
+      end
+      wait_idle(12000, $sformatf("pass %0d of reads over every flow", pass));
+    end
+    for (int f = 0; f < 256; f += 51) reg_check(REG_FLOW_STATE + 12'(f));
+  endtask
+
   // order: per-flow release order under reordered completions
 
   task automatic run_order();
@@ -1456,6 +1547,7 @@ module dsb_tb;
     link[1].reverse = 1'b0;
 
     boundary_reads();
+    every_flow();
 
     // reads and writes of a few flows under random ready
     set_links(60, 70, 2, 60, 1);
@@ -1778,7 +1870,7 @@ module dsb_tb;
   // backpressure: random ready on every output, random gaps on every input
 
   task automatic run_backpressure();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
     power_on();
     for (int phase = 0; phase < 5; phase++) begin
       int ready;
@@ -1816,9 +1908,126 @@ module dsb_tb;
     wait_idle(10000, "stalled outputs");
 
     full_queue_writes();
+    full_reorder_buffer();
+    tag_patterns();
 
     check_counters();
     check_configuration();
+  endtask
+
+  function automatic int requested_reads(int index, int count);
+    int sum;
+    sum = 0;
+    for (int i = index; i < index + count && i < model.commands.size(); i++)
+      if (model.commands[i].chunks.size() != 0 && model.commands[i].chunks[0].requested) sum++;
+    return sum;
+  endfunction
+
+  // 140 single-beat reads of distinct flows on one link with trn_rd_tready
+  // low. The link holds its completions until all 64 tags are in use, then
+  // answers, so every one of the 128 groups fills and the rest wait for a
+  // group. Only the few beats in the read path beyond the groups let more
+  // requests out. With tready high again every read leaves exactly once.
+  task automatic full_reorder_buffer();
+    for (int n = 0; n < 4; n++) begin
+      int index;
+      int count;
+      int requested;
+      int settled;
+      int waited;
+      int beats_before;
+      count = 140;
+      steer_tenant(12 + n, n);
+      set_links(100, 100, 2, 6, 0);
+      link[n].check_lowest_tag = 1'b1;
+      rd_ready_percent = 0;
+      link[n].hold = 1'b1;
+      beats_before = rd_beats_taken;
+      index = commands_sent;
+      for (int i = 0; i < count; i++) send_read(12 + n, 112 + i, allocate(64), 64);
+      wait_jobs(n, 64);
+      wait_core(80);
+      if (link[n].jobs.size() != 64)
+        fail($sformatf("link %0d holds %0d reads with all 64 tags in use", n, link[n].jobs.size()));
+      link[n].hold = 1'b0;
+
+      // settled once the link is quiet and no request has left for a while
+      requested = requested_reads(index, count);
+      settled = 0;
+      waited = 0;
+      while (settled < 300 && waited < 8000) begin
+        @(core_sample);
+        waited++;
+        settled++;
+        if (requested_reads(index, count) != requested || link[n].jobs.size() != 0) begin
+          requested = requested_reads(index, count);
+          settled = 0;
+        end
+      end
+      $display("%t backpressure: %0d of %0d single-beat reads left link %0d with trn_rd_tready low", $realtime,
+               requested, count, n);
+      if (requested < 128)
+        fail($sformatf("link %0d: only %0d reads requested with 128 reorder groups free", n, requested));
+      if (requested >= count)
+        fail($sformatf("link %0d: all %0d reads requested with trn_rd_tready low, as if there were more than 128 groups",
+                       n, count));
+
+      rd_ready_percent = 100;
+      wait_idle(8000, $sformatf("reads from a full reorder buffer on link %0d", n));
+      if (rd_beats_taken - beats_before != count)
+        fail($sformatf("%0d trn_rd beats for %0d single-beat reads", rd_beats_taken - beats_before, count));
+      link[n].check_lowest_tag = 1'b0;
+    end
+  endtask
+
+  // With all 64 tags of a link in use, the host answers a random set of
+  // them, and as many new reads then follow. They must take exactly the
+  // freed tags, lowest first.
+  task automatic tag_patterns();
+    int flow;
+    flow = 0;
+    set_links(100, 100, 2, 2, 0);
+    rd_ready_percent = 100;
+    for (int n = 0; n < 4; n++) begin
+      steer_tenant(12 + n, n);
+      link[n].check_lowest_tag = 1'b1;
+      link[n].hold = 1'b1;
+      for (int i = 0; i < 64; i++) begin
+        send_read(12 + n, 100 + flow % 120, allocate(64), 64);
+        flow++;
+      end
+      wait_jobs(n, 64);
+      for (int round = 0; round < 8; round++) begin
+        int freed;
+        int percent;
+        int waited;
+        percent = (round < 4) ? 10 + 25 * round : random_range(5, 95);
+        freed = 0;
+        foreach (link[n].jobs[i]) begin
+          if (random_chance(percent)) begin
+            link[n].hold_pass[link[n].jobs[i].chunk.address] = 1'b1;
+            freed++;
+          end
+        end
+        waited = 0;
+        while (link[n].jobs.size() > 64 - freed && waited < 2000) begin
+          @(core_sample);
+          waited++;
+        end
+        if (link[n].jobs.size() > 64 - freed)
+          fail($sformatf("link %0d: %0d of %0d answered tags closed", n, 64 - link[n].jobs.size(), freed));
+        wait_core(2 * link[n].lowest_tag_window + 8);
+        for (int i = 0; i < freed; i++) begin
+          send_read(12 + n, 100 + flow % 120, allocate(64), 64);
+          flow++;
+        end
+        wait_jobs(n, 64);
+      end
+      link[n].hold = 1'b0;
+      link[n].hold_pass.delete();
+      wait_idle(4000, $sformatf("reads on every tag of link %0d", n));
+      link[n].check_lowest_tag = 1'b0;
+    end
   endtask
 
   // Sixteen 64-byte writes to link 1 with its req_ready low, released 0 to 15
@@ -2504,9 +2713,52 @@ module dsb_tb;
     return latest;
   endfunction
 
+  // A READ of CNT_CMD_DROPPED (3) right after a READ of LINK_WEIGHT[3]
+  // (0x77), with rst_n at its shortest from k clk_core cycles after the
+  // READ appears on ring_in. The answer is the count from before the reset
+  // or the reset value, never the previous access's value.
+  task automatic ring_read_over_reset();
+    int old_answers;
+    int reset_answers;
+    old_answers = 0;
+    reset_answers = 0;
+    set_links(100, 100, 2, 8, 0);
+    for (int k = 0; k <= 40; k++) begin
+      for (int i = 0; i < 3; i++) send_read(0, 5, allocate(64), 64, 15'(1 << i));
+      wait_idle(2000, "dropped reads");
+      reg_check(REG_CNT_CMD_DROPPED);
+      reg_write(REG_LINK_WEIGHT + 12'd3, 40'h77);
+      reg_check(REG_LINK_WEIGHT + 12'd3);
+      ring_result_valid = 1'b0;
+      ring_send(ring_message(NODE_ID, 4'd6, OP_READ, REG_CNT_CMD_DROPPED, 40'd0));
+      wait (ring_in_valid === 1'b1);
+      repeat (k) @(posedge clk_core);
+      #(core_period * 0.4 * 1ns);
+      rst_n = 1'b0;
+      #(core_period * 8.0 * 1ns);
+      rst_n = 1'b1;
+      wait_release();
+      wait_ring_answer($sformatf("a READ %0d clk_core cycles ahead of rst_n", k), 200);
+      if (ring_result_valid) begin
+        if (ring_result[55:52] != OP_READ_DATA || ring_result[51:40] != REG_CNT_CMD_DROPPED)
+          fail($sformatf("READ of CNT_CMD_DROPPED %0d clk_core cycles ahead of rst_n answered %h", k, ring_result));
+        else if (ring_result[39:0] == 40'd3) old_answers++;
+        else if (ring_result[39:0] == 40'd0) reset_answers++;
+        else
+          fail($sformatf("CNT_CMD_DROPPED read %h over rst_n %0d clk_core cycles behind the READ, expected 3 or 0",
+                         ring_result[39:0], k));
+      end
+      wait_ring(4);
+    end
+    $display("%t reset_min: READ over rst_n answered from before the reset %0d times and after it %0d times",
+             $realtime, old_answers, reset_answers);
+    if (old_answers == 0 || reset_answers == 0) fail("rst_n never fell on both sides of the READ's clk_link access");
+    recovery_check(1'b1);
+  endtask
+
   task automatic run_reset_min();
     logic [39:0] value;
-    watchdog_ns = 50000.0;
+    watchdog_ns = 80000.0;
 
     // both resets at their shortest, from whatever state the block powers up in
     #(core_period * 8.0 * 1ns - 1ns + 1ps);
@@ -2639,6 +2891,8 @@ module dsb_tb;
       recovery_check(k == 7);
     end
     reset_traffic = 1'b0;
+
+    ring_read_over_reset();
   endtask
 
   // clocks: the divided clocks seen through phase_link, phase_cmd and port timing
