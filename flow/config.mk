@@ -28,6 +28,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(DSB_MACROS),$(PLATFORM_DIR)/lib/NLDM/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,R,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,R,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export NUM_CORES ?= 4
 
 # floorplan: outline from the synthesized area, pins from the pin order
@@ -64,6 +65,24 @@ export PRE_CTS_TCL = $(DSB_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(DSB_HOOKS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# routing
+# The skew bound leaves 30 ps of the 80 ps limit to routing. The slew aim at
+# the slow corner keeps clock pins under 60 ps at the typical one. SLVT
+# buffers keep the insertion delay near 350 ps from the east root to the west
+# edge. The divider gates are not copied, since their outputs carry the
+# generated clocks.
+DSB_MAX_SKEW ?= 50
+DSB_CLOCK_BUFFERS = $(foreach size,2 4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew $(DSB_MAX_SKEW) -max_slew 70 -no_gate_clones -buf_list {$(DSB_CLOCK_BUFFERS)}
+
+# routing: signals on M2 to M7, clock trunks on M5 and M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(DSB_HOOKS)/routing_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(DSB_HOOKS)/route_repair.tcl
+
+# reports: the stages' own metrics are left out; each hook reports what it changed
+export SKIP_REPORT_METRICS = 1
+
+# final report: static IR is left to sign-off, which feeds the grid at its M8 pins
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,9 +1,136 @@
+# Macro clock pins onto the register tree, constraints again, then timing repair
+
+set block [ord::get_db_block]
+
+proc is_register {master_name} {
+  regexp {^(SDFH|DFF)} $master_name
+}
+
+proc is_repeater {master_name} {
+  regexp {^(BUF|INV|CKINV|HB)} $master_name
+}
+
+# Nets of the tree below a net, through buffers and inverters, as
+# {net inversions} pairs
+proc tree_nets {root} {
+  set found [list [list $root 0]]
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![is_repeater $master_name]} continue
+      set parity [expr {$inversions + [string match INV* $master_name] + [string match CKINV* $master_name]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [list [$output getNet] $parity]
+          lappend queue [list [$output getNet] $parity]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Macro clock pins
+# Each SRAM gets a buffer of its own beside the leaf, on its own clock and with
+# the clock's sense, whose nearest register stands closest to its clock pin.
+# The buffer copies the leaf buffer and shares its input, so the macro is
+# clocked with the registers around it. A macro pin hung on the leaf itself
+# would add 25 fF to a leaf of about 40 fF and slow every register on it.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  if {![info exists leaves($net_name)]} {
+    set leaves($net_name) [tree_nets [$block findNet $net_name]]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves($net_name) {
+    lassign $leaf net inversions
+    if {$inversions % 2} continue
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_register [[$sink getMaster] getName]]} continue
+      lassign [$sink getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 921 "Clock: no register leaf under $net_name for $inst_name"
+  }
+
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set leaf_master [$leaf_buffer getMaster]
+  if {![string match BUF* [$leaf_master getName]]} {
+    utl::error FLW 922 "Clock: leaf [$best getName] is driven by [$leaf_master getName]"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report [format "Clock: %s from %s beside %s, nearest register %.1f um away" $inst_name $name \
+    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Core reset flop one tree level early
+# rst_core_n gates every clk_core valid and ready output, so its flop in the
+# east band launches onto the west transport pins across the whole core. We
+# clock it from the input of its leaf buffer, about 25 ps ahead of the leaf;
+# hold repair pads the few short reset paths that this costs.
+set reset_flop [$block findInst {u_crg.u_core_reset.q$_DFF_PN0_}]
+if {$reset_flop eq "NULL"} {
+  utl::error FLW 923 "Clock: core reset flop not found"
+}
+set clock_pin [$reset_flop findITerm CLK]
+set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  utl::error FLW 924 "Clock: core reset flop's leaf is driven by [[$leaf_buffer getMaster] getName]"
+}
+$clock_pin disconnect
+$clock_pin connect [[$leaf_buffer findITerm A] getNet]
+utl::report "Clock: [$reset_flop getName] clocked ahead of [$leaf_buffer getName]"
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+global_connect
+
 # Constraints again once the tree is built, then timing repair
 # The port delays count from the registers' mean clock arrival, which the SDC
 # reads only after the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(DSB_SDC)
 estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,2 +1,44 @@
-# Clock wires on M5, whose resistance the platform's estimate overstates
+# Clock tree preparation: wire values, trunk layers, divider gates, macro clock pins
+
+# Clock wires on M5, whose resistance the platform's estimate overstates.
+# Trunks are priced and routed on M5 and M6.
 set_wire_rc -clock -layer M5
+set_routing_layers -clock M5-M6
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Divider gates at the root
+# The two gates that make clk_link and clk_cmd go beside the clk_core pin, so
+# that both divided trees start where the clk_core tree starts. The legalizer
+# after the tree builder finds their sites.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set offset 0
+foreach gate {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg} {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    utl::error FLW 920 "Clock: divider gate $gate not found"
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$pin_x - 3 * $dbu - $width}] [expr {$pin_y + $offset}]
+  $inst setPlacementStatus PLACED
+  incr offset [expr {round(0.54 * $dbu)}]
+  utl::report "Clock: $gate moved beside the clk_core pin"
+}
+
+# Macro clock pins off the tree
+# The tree builder would put every SRAM on one macro tree, clocked well ahead
+# of the registers around it. We take their clock pins off now and hang each
+# on the register tree beside it once the tree is built (cts_post.tcl).
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lappend ::macro_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+utl::report "Clock: [llength $::macro_clock_pins] macro clock pins taken off their nets"

@@ -32,13 +32,20 @@ proc macro_plan {} {
   lassign [macro_size fakeram7_256x34] flow_w flow_h
   lassign [macro_size fakeram7_256x32] affinity_w affinity_h
 
-  # Reorder banks in two abutted rows of two banks. A bank's macros face each
+  # Reorder banks in two rows of two banks. A bank's macros face each
   # other across the channel that holds its write and read registers, the left
   # one mirrored so that its pins, on the LEF's left edge, turn to the right.
   # The channel is 464 sites wide, about 25 um.
   set channel 25.056
   set block_w [expr {4 * $bank_w + 2 * $channel}]
-  set block_h [expr {2 * $bank_h}]
+
+  # The rows stand 0.96 um apart, with no cells between them. Each macro's
+  # rd_out[0] lies 48 nm above its lower edge, beside its VSS stripe, and in
+  # abutted rows the router reached those pins of the upper row only across
+  # the lower macro's obstruction, shorting them to VSS. The gap is a whole
+  # number of M4 tracks, so the upper row's pins stay on them.
+  set row_gap 0.96
+  set block_h [expr {2 * $bank_h + $row_gap}]
 
   # The west band, with the transport registers, group table and release
   # sequences, gets a little more of the spare width than the east band.
@@ -48,13 +55,16 @@ proc macro_plan {} {
   set plan {}
   foreach {row banks} {1 {0 1} 0 {2 3}} {
     set x $block_x
-    set bottom [expr {$block_y + $row * $bank_h}]
+    set bottom [expr {$block_y + $row * ($bank_h + $row_gap)}]
+
+    # The two banks of a row abut exactly; a gap of a few nanometres between
+    # their obstructions breaks the spacing rules on M1 to M4.
+    set left [snap_up $x 0.054]
     foreach bank $banks {
-      set left [snap_up $x 0.054]
       set right [snap_up [expr {$left + $bank_w + $channel}] 0.054]
       lappend plan [list bank${bank}_left $left $bottom MY]
       lappend plan [list bank${bank}_right $right $bottom R0]
-      set x [expr {$right + $bank_w}]
+      set left [expr {$right + $bank_w}]
     }
   }
 
@@ -66,14 +76,14 @@ proc macro_plan {} {
   lappend plan [list tag2 [expr {$middle - $tag_w}] $y0 R0]
   lappend plan [list tag3 $middle $y0 MY]
 
-  # Flow state above affinity in the east band, abutted at mid-height, pins
-  # turned west to the balancer, with rows for the east pin registers and the
-  # clock and reset unit between them and the edge.
+  # Flow state above affinity in the east band at mid-height, the same gap
+  # apart as the reorder rows, pins turned west to the balancer, with rows for
+  # the east pin registers and the clock and reset unit between them and the edge.
   set east_rows 15.12
   set mid_y [snap [expr {0.5 * ($y0 + $y1)}] 2.16]
   set east_x [snap [expr {$x1 - $east_rows - $flow_w}] 0.432]
   lappend plan [list flow_state $east_x $mid_y R0]
-  lappend plan [list affinity $east_x [expr {$mid_y - $affinity_h}] R0]
+  lappend plan [list affinity $east_x [expr {$mid_y - $row_gap - $affinity_h}] R0]
   return $plan
 }
 
