@@ -34,6 +34,11 @@ DSB_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # every RVT cell, which only the clock wrappers may use.
 DSB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* *_ASAP7_75t_R
 
+# Fill cells of every threshold voltage in use, without decaps, whose M1
+# shapes placed after routing can break spacing to the wires. The platform
+# appends its own list to FILL_CELLS, so the flow gets this one on its command line.
+DSB_FILL_CELLS := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 export DSB_THREADS DSB_SLOW_LIBS DSB_FAST_LIBS DSB_LEFS DSB_DONT_USE
 export DSB_PLATFORM_DIR := $(PLATFORM_DIR)
 
@@ -59,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(DSB_THREADS) \
   DSB_ROOT=$(CURDIR) DSB_WORK=$(abspath $(DSB_WORK)) \
-  DONT_USE_CELLS="$(DSB_DONT_USE)" DSB_PIN_ORDER=$(abspath $(DSB_PIN_ORDER)) \
+  DONT_USE_CELLS="$(DSB_DONT_USE)" FILL_CELLS="$(DSB_FILL_CELLS)" DSB_PIN_ORDER=$(abspath $(DSB_PIN_ORDER)) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The flow's make takes these two as current, so a new netlist starts its
@@ -84,6 +89,46 @@ $(DSB_WORK)/placed.def: $(LAYOUT_INPUTS)
 	$(ORFS) place
 	cd $(DSB_WORK) && $(LAYOUT_TOOL) -exit $(CURDIR)/flow/scripts/write_placed.tcl
 
+# Clock tree, global and detailed routing and the final layout. Each target
+# starts from the saved database of the stage before and redoes the stages it
+# reaches; placement runs first only where its database is missing.
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/dsb/base
+
+.PHONY: cts grt route final gds
+cts:
+	test -f $(ORFS_RESULTS)/3_place.odb || $(MAKE) place
+	rm -f $(ORFS_RESULTS)/[4-6]_* $(ORFS_RESULTS)/route.guide
+	$(ORFS) cts
+
+grt:
+	test -f $(ORFS_RESULTS)/4_cts.odb || $(MAKE) cts
+	rm -f $(ORFS_RESULTS)/[5-6]_* $(ORFS_RESULTS)/route.guide
+	$(ORFS) grt
+
+route:
+	test -f $(ORFS_RESULTS)/5_1_grt.odb || $(MAKE) grt
+	rm -f $(ORFS_RESULTS)/5_[2-3]_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS) route
+
+final:
+	test -f $(ORFS_RESULTS)/5_route.odb || $(MAKE) route
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish
+	cd $(DSB_WORK) && $(LAYOUT_TOOL) -exit $(CURDIR)/flow/scripts/write_final.tcl
+
+gds:
+	test -f $(ORFS_RESULTS)/6_final.odb || $(MAKE) final
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $(DSB_WORK)/final.gds
+
+# the whole sign-off on the final layout, in the background of a session
+SIGNOFF_OUT ?= $(BUILD)/so-full
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff-run
+signoff-run:
+	signoff run signoff/dsb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
 # equivalence of the placed netlist against the RTL
 .PHONY: eq
 eq: $(DSB_WORK)/placed.def
@@ -97,11 +142,18 @@ early: $(DSB_WORK)/placed.def
 # picture of the placed layout
 DSB_PICTURE ?= runs/placed.png
 
-.PHONY: picture
+.PHONY: picture final-picture
 picture: $(DSB_WORK)/placed.def
 	mkdir -p $(dir $(DSB_PICTURE))
 	DSB_WORK=$(abspath $(DSB_WORK)) DSB_PICTURE=$(abspath $(DSB_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/picture.tcl
+
+DSB_FINAL_PICTURE ?= runs/final.png
+
+final-picture:
+	mkdir -p $(dir $(DSB_FINAL_PICTURE))
+	DSB_WORK=$(abspath $(DSB_WORK)) DSB_PICTURE=$(abspath $(DSB_FINAL_PICTURE)) DSB_LAYOUT=final.def \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl
 
 .PHONY: check-floorplan
 check-floorplan: $(DSB_WORK)/placed.def
