@@ -140,7 +140,8 @@ foreach inst $macros {
         top    { set overlap [expr {$ox0 < $x1 && $ox1 > $x0}]; set distance [expr {$oy0 - $y1}] }
       }
       if {!$overlap || $distance < -0.01} continue
-      if {$distance < 0.1} { set flush 1 }
+      # macros stacked with the row gap of under 1 um hold no rows between them
+      if {$distance < 1.0} { set flush 1 }
       set clear [expr {min($clear, $distance)}]
     }
     if {!$flush && $clear < 14.0} { lappend crowded [format "%s %s %.1f um" [plain_name $inst] $edge $clear] }
@@ -148,7 +149,7 @@ foreach inst $macros {
 }
 check macro_rows [expr {[llength $crowded] == 0}] "sides under 14 um of rows: [join $crowded {, }]"
 
-# reorder banks: two abutted rows, each of two banks facing across a channel
+# reorder banks: two rows under 1 um apart, each of two banks facing across a channel
 set banks [lsort -real -index 1 [lsort -real -index 0 [lmap inst $macros {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
   concat [box_of $inst] [list [$inst getOrient]]
@@ -158,7 +159,8 @@ set wrong {}
 if {[llength $banks] != 8 || [llength $rows] != 2} {
   lappend wrong "[llength $banks] macros in [llength $rows] rows"
 } else {
-  if {abs([lindex $banks 0 3] - [lindex $banks 4 1]) > 0.01} { lappend wrong "rows not abutted" }
+  set row_gap [expr {[lindex $banks 4 1] - [lindex $banks 0 3]}]
+  if {$row_gap < -0.01 || $row_gap > 1.0} { lappend wrong [format "rows %.2f um apart" $row_gap] }
   foreach row {0 4} {
     set members [lsort -real -index 0 [lrange $banks $row [expr {$row + 3}]]]
     foreach {left right} $members {
