@@ -840,7 +840,9 @@ test_mode
 
 ``test_mode`` changes only while ``rst_n`` is low. At 1 both divider gates pass every
 pulse and the ring clock multiplexer selects clk_core, so the block has one clock for
-scan shift. The release after the return to 0 restores the divider phase.
+scan shift. A shift loads every register with chain data, so both ``rst_n`` and
+``rst_ring_n`` must be asserted for their minimum lengths before functional use, with
+``test_mode`` back at 0. The release then restores the divider phase.
 
 
 Performance at the ports

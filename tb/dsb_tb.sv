@@ -2933,8 +2933,9 @@ module dsb_tb;
     random_traffic(60, 16, 50, 16, 8);
     glitch_checks();
 
-    // scan shift at 100 MHz, then a functional reset
+    // scan shift at 100 MHz, then both resets, since shifting loads every register
     rst_n = 1'b0;
+    rst_ring_n = 1'b0;
     wait_core(4);
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -2949,6 +2950,8 @@ module dsb_tb;
     wait_core(2);
     test_mode = 1'b0;
     wait_core(8);
+    wait_ring(4);
+    rst_ring_n = 1'b1;
     rst_n = 1'b1;
     wait_release();
     if (release_count != 2) fail($sformatf("%0d releases seen, expected 2", release_count));
