@@ -375,11 +375,15 @@ module dsb_tb;
     end
   end
 
+  // the last clk_core edge seen with test_mode high; a scan shift loads the phase flops
+  longint test_mode_edge = -100;
+
   function automatic void check_reset_state(longint edge_now);
+    if (test_mode !== 1'b0) test_mode_edge = edge_now;
     if (reset_state == RS_ASSERTED || reset_state == RS_RELEASING) begin
       if (reset_state == RS_ASSERTED || phase_link !== 1'b0) check_ports_quiet("during reset");
-      if (edge_now - reset_fall_edge > 2 && (phase_link !== 1'b1 || phase_cmd !== 1'b1) &&
-          reset_state == RS_ASSERTED)
+      if (edge_now - reset_fall_edge > 2 && edge_now - test_mode_edge > 2 &&
+          (phase_link !== 1'b1 || phase_cmd !== 1'b1) && reset_state == RS_ASSERTED)
         fail($sformatf("phase_link %b phase_cmd %b during reset, expected both high", phase_link, phase_cmd));
       if (reset_state == RS_RELEASING && phase_link === 1'b0) begin
         longint count;
