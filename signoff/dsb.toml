@@ -39,6 +39,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# clock domain crossings: the ring register handshake and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_request", "u_ring.link_acknowledge"]
+reason = "request and acknowledge of the ring register handshake, each through a two-flop dsb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_write", "u_ring.held_address", "u_ring.held_value"]
+to = ["u_ring.cfg_write", "u_ring.cfg_addr", "u_ring.cfg_wdata"]
+reason = "the ring side holds the access until the acknowledge returns, and clk_link loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.link_value", "u_ring.link_error"]
+to = ["u_ring.answer_value", "u_ring.answer_error"]
+reason = "clk_link holds the answer until the request falls, and the ring side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a dsb_reset_sync in each domain"
+
 # port drivers and loads, and the ports that no locked budget names
 [[timing.port]]
 name = ["clk_core", "clk_ring"]
