@@ -44,5 +44,21 @@ include tools/checks.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
+# Every result from the sources to GDS and the hand-off views, then the whole
+# sign-off and the project's own checks on the final layout. Each verdict goes
+# to $(BUILD)/verdicts.txt; the target fails if any of them does. Outside CI:
+# about four hours on 8 threads.
+SIGNOFF_CHECKS := signoff-run check-floorplan check-scan check-reset-x check-clocks check-vt check-clock-tree
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds DSB_THREADS=8
+	$(MAKE) views
+	rm -f $(BUILD)/verdicts.txt
+	failed=0; for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  echo "$$check: $$verdict ($(BUILD)/$$check.log)" | tee -a $(BUILD)/verdicts.txt; \
+	done; exit $$failed
+
 clean:
 	rm -rf $(BUILD)/dsb $(BUILD)/signoff-bench $(BUILD)/signoff-mutants
