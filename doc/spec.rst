@@ -1063,12 +1063,18 @@ cells a link, and move the count further from the estimate. We therefore keep
 ``WR_STAGE_DEPTH`` = 1, the setting nearer the 50,000 estimate.
 
 The trial placement uses a core of 321.84 x 267.84 um (86,202 um2) at 53.1% utilization
-and 1.202:1, in place of the 308 x 257 um derived under Area and outline. The outline and
-utilization remain estimates until RTL freeze.
+and 1.202:1, in place of the 308 x 257 um derived under Area and outline. This outline
+is the one fixed at RTL freeze.
 
 
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. At freeze the outline and utilization are fixed and
-join the sign-off targets.
+The RTL is frozen at commit e27429a ("Select the ROB output queue entry explicitly"),
+the last commit that changes ``rtl/``. At freeze the slow-corner synthesis gives 119,228
+cells, 14 of them macros, with 51,477 flops and 45,375 um2 of area with the macros, at
+``WR_STAGE_DEPTH`` = 1. The core is fixed at 321.84 x 267.84 um (86,202 um2, 53.1%
+starting utilization, 1.202:1), which the floorplan derives from that netlist.
+
+A later RTL change needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit message, and moves the freeze commit and the figures above.
