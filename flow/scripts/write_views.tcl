@@ -24,6 +24,8 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/dsb_$corner.spef
+# the timer sees the extracted wires only once they are read back
+read_spef $views/dsb_$corner.spef
 write_timing_model -library_name dsb_$corner $views/dsb_$corner.lib
 
 if {$::env(DSB_VIEW_SHAPES)} {
