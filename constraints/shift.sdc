@@ -50,6 +50,14 @@ set other_outputs [lsearch -all -inline -not -regexp [lmap port $other_outputs {
 set_output_delay {*}$outside -max $scan_delay [get_ports $other_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $other_outputs]
 
+# The ring registers shift on clk_core through the ring clock mux and a tree
+# of their own, about 120 ps after the mean register arrival from which the
+# ring inputs count. With scan_en high every flop takes its scan input, so data
+# at the ring inputs is never captured during shift: no hold check from them.
+# The scan shift test (tests/scan_shift_tb.sv) changes them at random in every
+# shift cycle and checks every chain bit by bit.
+set_false_path -hold -from [get_ports {ring_in_valid ring_in_data*}]
+
 # resets
 # rst_n and rst_ring_n are asynchronous and reach only the clears of the reset
 # synchronizers, so they get a bound of one clk_core cycle and no hold check.

@@ -14,6 +14,20 @@ module scan_shift_tb;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
+  // The ring inputs toggle at random in every cycle of the shift. The shift
+  // constraints take no hold check from them (constraints/shift.sdc), since
+  // with scan_en high every flop takes its scan input; the chains must shift
+  // unchanged while they move.
+  logic        ring_in_valid = 1'b0;
+  logic [63:0] ring_in_data = '0;
+  int          ring_changes = 0;
+
+  always @(negedge clk_core) begin
+    ring_in_valid <= 1'($urandom);
+    ring_in_data  <= {$urandom, $urandom};
+    ring_changes++;
+  end
+
   dsb dut (
     .clk_core       (clk_core),
     .clk_ring       (1'b0),
@@ -82,8 +96,8 @@ module scan_shift_tb;
     .lnk3_cpl_data  ('0),
     .lnk3_cpl_last  (1'b0),
     .lnk3_cpl_err   (1'b0),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   ('0),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
     .ring_out_valid (),
     .ring_out_data  ()
   );
@@ -162,7 +176,9 @@ module scan_shift_tb;
         failed++;
       end
     end
-    if (failed != 0) begin
+    if (ring_changes < longest) begin
+      $error("SCAN FAIL: the ring inputs changed in only %0d cycles", ring_changes);
+    end else if (failed != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
     end else begin
       $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, longest + TAIL);
