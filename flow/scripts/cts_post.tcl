@@ -38,9 +38,13 @@ proc tree_nets {root} {
 # Macro clock pins
 # Each SRAM gets a buffer of its own beside the leaf, on its own clock and with
 # the clock's sense, whose nearest register stands closest to its clock pin.
-# The buffer copies the leaf buffer and shares its input, so the macro is
-# clocked with the registers around it. A macro pin hung on the leaf itself
-# would add 25 fF to a leaf of about 40 fF and slow every register on it.
+# The buffer shares the leaf buffer's input, so the macro is clocked with the
+# registers around it. A macro pin hung on the leaf itself would add 25 fF to a
+# leaf of about 40 fF and slow every register on it. The buffer is a strong one,
+# since it drives up to 50 um of wire to the pin: on the first routed layout,
+# copies of small leaf buffers clocked the latest SRAM 115 ps after the
+# registers it feeds. Standing at the pin instead, the buffers stretched their
+# parents' nets and made those leaves as late.
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name net_name
@@ -74,10 +78,10 @@ foreach entry $::macro_clock_pins {
   }
 
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set leaf_master [$leaf_buffer getMaster]
-  if {![string match BUF* [$leaf_master getName]]} {
-    utl::error FLW 922 "Clock: leaf [$best getName] is driven by [$leaf_master getName]"
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 922 "Clock: leaf [$best getName] is driven by [[$leaf_buffer getMaster] getName]"
   }
+  set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set parent [[$leaf_buffer findITerm A] getNet]
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
   set buffer [odb::dbInst_create $block $leaf_master $name]

@@ -1,9 +1,17 @@
-# Timing repair on extracted wires, with the changes routed again
-# Detailed routing beside the reorder macros' pin edges stretches some clock
-# and data nets far past their global routes. On the first closed route that
-# cost 139 ps of setup and 116 ps of hold against the global-route estimate,
-# so the repair reads extracted wires here and routes what it changes.
-# The repair left 24 pins over their slew limit by sign-off's extraction, most
-# within a fifth of it, so slew and load repair keeps 10% of each limit in hand.
+# Clock tree and timing repair on extracted wires, with the changes routed again
+
+# The routed tree is more skewed than the built one: by the router's own
+# extraction, 105 ps within clk_core and 98 ps within clk_link on run r14,
+# against 37 ps when built on estimated wires. Its repair reports that, and
+# keeps a round of evening out only where no clock loses and hold holds; on
+# r14 its round took clk_core to 87 ps but clk_link to 105 ps and hold to
+# -28 ps, and was undone.
+repair_clock_tree -max_skew 50 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Routed wires cost run r6 139 ps of setup and 116 ps of hold against the
+# global-route estimate, so the timing repair reads extracted wires here and
+# routes what it changes. It left 24 pins over their slew limit by sign-off's
+# extraction, most within a fifth of it, so slew and load repair keeps 10% of
+# each limit in hand.
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args {-slew_margin 10 -cap_margin 10} -more_rounds -all_gains
