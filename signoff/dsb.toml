@@ -1,10 +1,14 @@
 include = "signoff/dsb.limits.toml"
 design = "design.json"
 
+# the layout's build folder; signoff run ... -D work=build/OTHER judges another
+[vars]
+work = "build/dsb"
+
 [files]
-synth = "build/dsb/synth/dsb.v"
-def = "build/dsb/final.def"
-gds = "build/dsb/final.gds"
+synth = "$work/synth/dsb.v"
+def = "$work/final.def"
+gds = "$work/final.gds"
 
 # macros, with the project's own models (write replaces the word)
 [[macro]]
