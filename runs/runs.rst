@@ -102,8 +102,81 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      - 55,041 um2, 64%
      - detailed routing, sign-off
+   * - r9
+     - final DEF and GDS; whole sign-off stopped after 16 checks (see sign-off)
+     - +10.5 ps (router's extraction)
+     - 0
+     - +5.4 ps
+     - 250 tracks on 225 edges
+     - 0
+     - 54,940 um2, 64%
+     - clock skew, sign-off
+   * - r10
+     - final DEF and GDS (SRAM clock buffers at the pins)
+     - +2.3 ps (router's extraction)
+     - 0
+     - +5.4 ps
+     - 213 tracks on 198 edges
+     - 0
+     - 54,713 um2, 63%
+     - clock skew
+   * - r11
+     - final DEF and GDS (r10 with the routed tree repair)
+     - +7.3 ps (router's extraction)
+     - 0
+     - +5.4 ps
+     - as r10
+     - 0
+     - as r10
+     - clock skew
+   * - r12
+     - final DEF and GDS (r11 with clock nets held short)
+     - +7.3 ps (router's extraction)
+     - 0
+     - +5.4 ps
+     - 213 tracks on 198 edges
+     - 0
+     - 54,714 um2, 63%
+     - clock skew
+   * - r13
+     - clock tree, stopped (tree repair after the SRAM buffers)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock skew
+   * - r14
+     - final DEF and GDS; whole sign-off (strong SRAM clock buffers at the leaves)
+     - +20.5 ps (router's extraction)
+     - 0
+     - +5.6 ps
+     - 190 tracks on 174 edges
+     - 0
+     - 54,768 um2, 64%
+     - clock skew, sign-off
+   * - r15
+     - detailed route, stopped (r14 with the tree repair judged by skew)
+     -
+     -
+     -
+     - as r14
+     -
+     -
+     - clock skew
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
 (RTL sha256 6f11d0ce...), synthesized afresh. The RTL moved on to e27429a
 (sha256 c590d0e9...) while r6 was routed.
+
+Runs r9 to r15 start from the frozen RTL, commit e27429a, synthesized afresh
+(119,228 cells) and placed once with the flow of commit dec71dc on 8 threads;
+r10 to r15 reuse r9's placement and redo the later stages. r9 has the flow of
+dec71dc, r14 that of commit 4e5faa9, and r10 to r13 and r15 the trials between
+them that the clock skew record describes. On 8 threads each run took 12 to
+15 minutes from synthesis to GDS, about 8 of them in detailed routing and the
+repair on extracted wires. WNS and hold for r9 to r15 are the last figures of
+that repair. ``make gds DSB_THREADS=8`` at commit 4e5faa9, from the same
+placement, gave a final DEF and netlist byte for byte equal to r14's.
