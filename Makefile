@@ -60,5 +60,17 @@ signoff:
 	  echo "$$check: $$verdict ($(BUILD)/$$check.log)" | tee -a $(BUILD)/verdicts.txt; \
 	done; exit $$failed
 
+# Hand-off package: LEF, netlist and both corners' Liberty of the final layout,
+# compressed, without the writer's banner line. SPEF and the constraints stay
+# in the views folder and in constraints/.
+HANDOFF_FILES := dsb.lef dsb.v dsb_slow.lib dsb_fast.lib
+
+.PHONY: handoff
+handoff:
+	test -s $(DSB_VIEWS)/dsb_fast.lib || $(MAKE) views
+	mkdir -p handoff
+	for f in $(HANDOFF_FILES); do \
+	  sed '1{/generated-by/d}' $(DSB_VIEWS)/$$f | gzip -9 -n > handoff/$$f.gz || exit 1; done
+
 clean:
 	rm -rf $(BUILD)/dsb $(BUILD)/signoff-bench $(BUILD)/signoff-mutants
