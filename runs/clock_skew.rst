@@ -46,6 +46,12 @@ placement. The routed trees are another matter.
      - 94.3 / 103.1 ps
      - 83.0 ps
      - 104.8 / 97.6 ps
+   * - r16
+     - r14 with no BUFx2 in the tree
+     - 422.5 ps (a crossbar register)
+     - 80.0 / 74.4 ps
+     - 123.5 ps
+     - 84.5 / 117.6 ps
 
 What each run showed
 --------------------
@@ -78,6 +84,17 @@ now runs ahead of the timing repair, found a round that took clk_core to
 86.7 ps but clk_link to 104.8 ps and hold to -27.8 ps, and undid it; r15,
 which judged the same repair by skew alone, built the same round and undid it
 too, and was stopped.
+
+r14's latest clk_core register, ``u_xbar.gen_bank[0].u_arbiter.mask[3]`` at
+449.4 ps, hangs on the same branch as r10's: ``clkbuf_7_4__f_clk_core`` (fanout
+10, 62.1 fF, 64.7 ps) feeds ``clkbuf_leaf_49_clk_core``, a BUFx4 whose input
+wire and cell take 104.3 ps. The tree builder had used 801 BUFx2 in the tree.
+r16 left BUFx2 out of the buffer list: clk_core met 80 ps (80.0 and 74.4 ps),
+but clk_link's hold skew rose to 123.5 ps at the gated branch of
+``u_link3.g_out[1]``, where one BUFx6f stands at the end of a 74.7 fF net from
+the branch root and takes 123.4 ps with its wire. Setup slack after the routed
+repair fell to +5.7 ps. r16 is not taken: it trades one clock's miss for a
+larger one on the other.
 
 What stays open
 ---------------

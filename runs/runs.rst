@@ -165,6 +165,15 @@ router's violations. Area is the standard-cell area that the flow reports
      -
      -
      - clock skew
+   * - r16
+     - final DEF and GDS (r14 with no BUFx2 in the clock tree)
+     - +5.7 ps (router's extraction)
+     - 0
+     - +5.0 ps
+     -
+     - 0
+     -
+     - clock skew
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -175,7 +184,7 @@ Runs r9 to r15 start from the frozen RTL, commit e27429a, synthesized afresh
 (119,228 cells) and placed once with the flow of commit dec71dc on 8 threads;
 r10 to r15 reuse r9's placement and redo the later stages. r9 has the flow of
 dec71dc, r14 that of commit 4e5faa9, and r10 to r13 and r15 the trials between
-them that the clock skew record describes. On 8 threads each run took 12 to
+them that the clock skew record describes; r16 is r14 with a shorter buffer list. On 8 threads each run took 12 to
 15 minutes from synthesis to GDS, about 8 of them in detailed routing and the
 repair on extracted wires. WNS and hold for r9 to r15 are the last figures of
 that repair. ``make gds DSB_THREADS=8`` at commit 4e5faa9, from the same
