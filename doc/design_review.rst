@@ -12,9 +12,9 @@ The last column names the check that covers each case. The testbench runs are wo
 latency, order, balance, backpressure, errors, ring, reset_alone, reset_min and clocks,
 and all ten pass. The two Murphi models pass under ``make model``, and the first
 synthesis is recorded in ``runs/``. A row is covered once the checks that it names exist
-and pass, and open where one of them is still to come or does not pass yet. Apart from
-the four-state reset check under R4, the open checks are layout runs, and they stay open
-until the final layout's results are recorded in ``runs/``.
+and pass, and open where one of them is still to come or does not pass yet. The layout
+checks refer to the routed layout r14 and its whole sign-off run (``runs/signoff.rst``);
+the clock-tree targets under R2 are still missed.
 
 
 First review
@@ -45,7 +45,9 @@ First review
        clk_core at crossing registers against 80 ps.
      - Clock gates at the root (about 35 ps), divided trees balanced to clk_core, no
        test multiplexer on the divided clocks.
-     - clock tree run, insertion and skew for each clock and each crossing pair (open)
+     - open: the clock-tree check (``make check-clock-tree``) on the routed layout
+       r14 reads 449.4 ps of clk_core insertion, 435.8 ps on clk_link, and 94.3 and
+       103.1 ps of clk_core skew at SS (``runs/clock_skew.rst``)
    * - R3
      - serious
      - With ``rst_n`` falling just before a clk_cmd rise and ``cmd_valid`` high,
@@ -69,7 +71,8 @@ First review
        the word.
      - covered by the reset_alone run, which reuses the same flows after the reset,
        and the ring run, which rewrites an affinity entry with fewer ones and reads it
-       back, and open for the four-state reset check
+       back, and the four-state reset check (``make check-reset-x``), in which no
+       control output is unknown after reset
    * - R5
      - serious
      - Outstanding counts in the flow-state macro need a read and a write per command
@@ -118,7 +121,10 @@ First review
      - Abutted macro rows, the group table and picker in the west band, link bands of
        about 44 um with staging spreading into the corners, and the outline taken from
        the first synthesis.
-     - open, trial placement with utilization per region, congestion map and picture
+     - covered by the trial placement and the routed runs (``runs/placement.rst``,
+       ``runs/global_route.rst``, ``runs/macro_rows.rst``, ``runs/runs.rst``): the
+       outline from the first synthesis, no overflow short of free tracks, and
+       the layout picture
    * - R10
      - serious
      - Without clock gating about 22,000 load multiplexers bring synthesis near 72,000
@@ -140,8 +146,9 @@ First review
        248 ps after the 612 ps budget, 14 ps short.
      - A ready input drives only its valid flop and a few read-pointer copies, and each
        512-bit output is a 2:1 multiplexer of a two-entry buffer.
-     - covered by the backpressure run for the function, and open for the placed
-       timing on ``trn_rd_tready`` and the other ready pins
+     - covered by the backpressure run for the function, and by sign-off's
+       functional setup and hold at every corner on the routed layout r14
+       (``runs/signoff.rst``), which pass at the ready pins
    * - R13
      - moderate
      - Two 4 KB reads on flows A and B released interleaved make one tlast-ended packet
@@ -166,7 +173,8 @@ First review
      - M6 and M8 are both horizontal, so M8 supply pins meet M6 straps only where they
        overlap, and the IR check has no real path.
      - Vertical M7 straps between M6 and M8.
-     - open, IR run with the feed points at the M8 pins
+     - covered by sign-off's IR check on the routed layout r14: 2.18% on VDD and
+       0.99% on VSS against 3%
    * - R17
      - moderate
      - A completion from before an ``rst_n`` alone arrives after it and hits a reused
@@ -235,7 +243,8 @@ Second review
        stream a two-entry buffer whose ready drives only the valid flop and a few
        read-pointer copies.
      - covered by the backpressure run, with random ready and valid gaps on every port
-       and every beat checked once, and open for the placed timing at the ready pins
+       and every beat checked once, and by sign-off's functional timing of the
+       routed layout r14, which passes at the ready pins
    * - S6
      - serious
      - A 128 KB read has 256 chunks, so its lookup leaves the flow's next sequence equal
