@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # other pins, held or quiet during shift
 set other_inputs [get_ports * -filter "direction == input"]
-set other_inputs [lsearch -all -inline -not -regexp [lmap port $other_inputs {get_name $port}] {^(clk_core|clk_ring|test_mode|scan_en|scan_in.*|rst_n|rst_ring_n)$}]
+set other_inputs [lsearch -all -inline -not -regexp [lmap port $other_inputs {get_name $port}] {^(clk_core|clk_ring|test_mode|scan_en|scan_in.*|rst_n|rst_ring_n|ring_in_valid|ring_in_data.*)$}]
 set_input_delay {*}$outside -max $scan_delay [get_ports $other_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $other_inputs]
 set other_outputs [get_ports * -filter "direction == output"]
@@ -50,12 +50,15 @@ set other_outputs [lsearch -all -inline -not -regexp [lmap port $other_outputs {
 set_output_delay {*}$outside -max $scan_delay [get_ports $other_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $other_outputs]
 
+# Ring inputs
 # The ring registers shift on clk_core through the ring clock mux and a tree
 # of their own, about 120 ps after the mean register arrival from which the
-# ring inputs count. With scan_en high every flop takes its scan input, so data
-# at the ring inputs is never captured during shift: no hold check from them.
+# other inputs count. With scan_en high every flop takes its scan input, so data
+# at the ring inputs is never captured during shift: they are taken as
+# asynchronous here, bounded by half the tester's cycle and with no hold check.
 # The scan shift test (tests/scan_shift_tb.sv) changes them at random in every
 # shift cycle and checks every chain bit by bit.
+set_max_delay $scan_delay -ignore_clock_latency -from [get_ports {ring_in_valid ring_in_data*}]
 set_false_path -hold -from [get_ports {ring_in_valid ring_in_data*}]
 
 # resets
