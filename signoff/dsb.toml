@@ -1,5 +1,9 @@
 include = "signoff/dsb.limits.toml"
 design = "design.json"
+# At about 180,000 cells a timing audit takes about an hour: run r14's shift-mode
+# audit at SS finished just inside the 60-minute time-out and the functional one
+# did not, so every time-out is tripled.
+patience = 3
 
 # the layout's build folder; signoff run ... -D work=build/OTHER judges another
 [vars]
