@@ -174,18 +174,36 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      -
      - clock skew
+   * - r17
+     - final DEF and GDS (r14 with the ring clock mux three levels up the tree)
+     - +12.8 ps (router's extraction)
+     - 0
+     - +5.3 ps
+     -
+     - 0
+     -
+     - sign-off
+   * - r18
+     - final DEF and GDS (r17 with buffers on trn_rd_tready and scan_out[7])
+     - +0.5 ps (router's extraction)
+     - 0
+     - +5.25 ps
+     -
+     - 0
+     -
+     - sign-off
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
 (RTL sha256 6f11d0ce...), synthesized afresh. The RTL moved on to e27429a
 (sha256 c590d0e9...) while r6 was routed.
 
-Runs r9 to r15 start from the frozen RTL, commit e27429a, synthesized afresh
+Runs r9 to r18 start from the frozen RTL, commit e27429a, synthesized afresh
 (119,228 cells) and placed once with the flow of commit dec71dc on 8 threads;
-r10 to r15 reuse r9's placement and redo the later stages. r9 has the flow of
+r10 to r18 reuse r9's placement and redo the later stages. r9 has the flow of
 dec71dc, r14 that of commit 4e5faa9, and r10 to r13 and r15 the trials between
-them that the clock skew record describes; r16 is r14 with a shorter buffer list. On 8 threads each run took 12 to
+them that the clock skew record describes; r16 is r14 with a shorter buffer list, and r17 and r18 try the sign-off record's fixes for shift-mode hold and port buffers; none of r15 to r18 is in the committed flow. On 8 threads each run took 12 to
 15 minutes from synthesis to GDS, about 8 of them in detailed routing and the
-repair on extracted wires. WNS and hold for r9 to r15 are the last figures of
+repair on extracted wires. WNS and hold for r9 to r18 are the last figures of
 that repair. ``make gds DSB_THREADS=8`` at commit 4e5faa9, from the same
 placement, gave a final DEF and netlist byte for byte equal to r14's.
