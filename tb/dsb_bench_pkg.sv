@@ -91,6 +91,12 @@ package dsb_bench_pkg;
     int latency_plan[logic [63:0]];
     bit hold_pass[logic [63:0]];
 
+    // reads held until the read at another address has closed, and then for
+    // a number of clk_link cycles
+    logic [63:0] wait_for[logic [63:0]];
+    int wait_cycles[logic [63:0]];
+    longint pass_from[logic [63:0]];
+
     // state
     dsb_cpl_job jobs[$];
     dsb_cpl_job strays[$];
@@ -102,6 +108,10 @@ package dsb_bench_pkg;
     int beats_taken;
     int closes;
     longint last_close_edge;
+
+    // read closes that overtook an earlier read still open
+    int overtakes_in_flow;
+    int overtakes_across_links;
 
     // values presented to the block
     bit req_ready;
@@ -138,6 +148,8 @@ package dsb_bench_pkg;
       beats_taken = 0;
       closes = 0;
       last_close_edge = 0;
+      overtakes_in_flow = 0;
+      overtakes_across_links = 0;
       reset(0);
     endfunction
 
@@ -175,6 +187,11 @@ package dsb_bench_pkg;
       fault_beat_plan[address] = beat;
       fault_extra_plan[address] = extra;
       fault_last_plan[address] = error_last;
+    endfunction
+
+    function void wait_for_close(logic [63:0] address, logic [63:0] other, int cycles);
+      wait_for[address] = other;
+      wait_cycles[address] = cycles;
     endfunction
 
     function void add_stray(int tag, bit last, bit error);
@@ -319,6 +336,12 @@ package dsb_bench_pkg;
         tag_busy[j.tag] = 0;
         tag_free_cycle[j.tag] = link_cycle;
         tags_in_use--;
+        count_overtakes(j.chunk);
+        foreach (wait_for[a]) if (wait_for[a] == j.chunk.address) pass_from[a] = link_cycle + wait_cycles[a];
+        if (wait_for.exists(j.chunk.address)) begin
+          wait_for.delete(j.chunk.address);
+          pass_from.delete(j.chunk.address);
+        end
         latency.sample(int'(link_cycle - j.request_link_cycle));
         if (tags_in_use == 0) idle_since = link_cycle;
         foreach (jobs[i]) begin
@@ -328,6 +351,36 @@ package dsb_bench_pkg;
           end
         end
       end
+    endfunction
+
+    // An earlier chunk of the flow still open means the reorder buffer must
+    // hold this one back. An older read still open on another link means the
+    // links' completions crossed.
+    function void count_overtakes(dsb_chunk k);
+      bit crossed;
+      foreach (model.read_queue[k.flow][i]) begin
+        dsb_chunk earlier;
+        earlier = model.read_queue[k.flow][i];
+        if (earlier == k) break;
+        if (!earlier.done) begin
+          overtakes_in_flow++;
+          break;
+        end
+      end
+      crossed = 0;
+      foreach (model.read_queue[f]) begin
+        foreach (model.read_queue[f][i]) begin
+          dsb_chunk other;
+          other = model.read_queue[f][i];
+          if (other.link != id && other.link >= 0 && other.requested && !other.done &&
+              other.request_time < k.request_time) begin
+            crossed = 1;
+            break;
+          end
+        end
+        if (crossed) break;
+      end
+      if (crossed) overtakes_across_links++;
     endfunction
 
     function void next_completion(longint link_cycle);
@@ -349,6 +402,9 @@ package dsb_bench_pkg;
       foreach (jobs[i]) begin
         if (jobs[i].start_link_cycle > link_cycle) continue;
         if (hold && !hold_pass.exists(jobs[i].chunk.address)) continue;
+        if (wait_for.exists(jobs[i].chunk.address) &&
+            !(pass_from.exists(jobs[i].chunk.address) && link_cycle >= pass_from[jobs[i].chunk.address]))
+          continue;
         eligible.push_back(i);
       end
       if (eligible.size() == 0) return;

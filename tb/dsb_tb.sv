@@ -1441,9 +1441,11 @@ module dsb_tb;
   endtask
 
   // 1 KB reads across a 512-byte boundary whose chunk 1 completes before
-  // chunk 0. Chunk 0's completion is swept in clk_link steps from just after
+  // chunk 0. Chunk 0's completion starts 0 to 15 clk_link cycles after
   // chunk 1's close, at a 512-byte start (8 + 8 beats) and at 448 bytes into
-  // a block (1 + 8 + 7 beats).
+  // a block (1 + 8 + 7 beats). The link holds chunk 0 back by chunk 1's
+  // close rather than by a delay from its request, because interleaved
+  // beats of chunks 1 and 2 may finish chunk 1 at any time.
   task automatic boundary_reads();
     int reversed;
     int tries;
@@ -1456,10 +1458,13 @@ module dsb_tb;
         logic [63:0] address;
         dsb_command c;
         int index;
+        logic [63:0] block;
         address = allocate(1024 + 512) + 64'(offset);
-        link[3].latency_plan[address] = 10 + d;
-        link[3].latency_plan[{address[63:9], 9'd0} + 64'd512] = 1;
-        if (offset != 0) link[3].latency_plan[{address[63:9], 9'd0} + 64'd1024] = 2 + d / 2;
+        block = {address[63:9], 9'd0};
+        link[3].latency_plan[address] = 1;
+        link[3].wait_for_close(address, block + 64'd512, d);
+        link[3].latency_plan[block + 64'd512] = 1;
+        if (offset != 0) link[3].latency_plan[block + 64'd1024] = 2 + d / 2;
         link[3].interleave = (d % 4 == 3);
         index = commands_sent;
         send_read(5, 60, address, 1024);
@@ -1499,6 +1504,117 @@ module dsb_tb;
 
   // order: per-flow release order under reordered completions
 
+  // read closes on each link since the count began, and those that came
+  // while an earlier read of the flow, or an older read on another link,
+  // was still open
+  int count_closes [4];
+  int count_in_flow [4];
+  int count_across [4];
+
+  function automatic void start_reorder_count();
+    for (int n = 0; n < 4; n++) begin
+      count_closes[n] = link[n].closes;
+      count_in_flow[n] = link[n].overtakes_in_flow;
+      count_across[n] = link[n].overtakes_across_links;
+    end
+  endfunction
+
+  // Fails unless each link closed at least minimum reads ahead of their flow
+  // and as many ahead of another link, and all links together did each in at
+  // least percent of their read closes.
+  function automatic void require_reordering(string phase, int minimum, int percent);
+    int closes;
+    int in_flow;
+    int across;
+    closes = 0;
+    in_flow = 0;
+    across = 0;
+    for (int n = 0; n < 4; n++) begin
+      int link_in_flow;
+      int link_across;
+      link_in_flow = link[n].overtakes_in_flow - count_in_flow[n];
+      link_across = link[n].overtakes_across_links - count_across[n];
+      closes += link[n].closes - count_closes[n];
+      in_flow += link_in_flow;
+      across += link_across;
+      if (link_in_flow < minimum || link_across < minimum)
+        fail($sformatf("%s: link %0d closed %0d reads ahead of their flow and %0d across links, expected %0d of each",
+                       phase, n, link_in_flow, link_across, minimum));
+    end
+    $display("%t order: %s: %0d read closes, %0d ahead of an earlier read of their flow, %0d ahead of an older read on another link",
+             $realtime, phase, closes, in_flow, across);
+    if (100 * in_flow < percent * closes || 100 * across < percent * closes)
+      fail($sformatf("%s: %0d and %0d of %0d read closes reordered, expected %0d%% of each", phase, in_flow, across,
+                     closes, percent));
+  endfunction
+
+  // Six reads of two flows on every link, held at the links until all have
+  // their requests, then answered newest first. The links answer one at a
+  // time in a random order, link 0 last because it holds the oldest read.
+  // So every chunk except each flow's first closes ahead of its flow, and
+  // every chunk on links 1 to 3 closes ahead of link 0's reads.
+  task automatic held_reads_newest_first();
+    int index;
+    int chunks [4];
+    int held;
+    int in_flow;
+    int across;
+    int order [$];
+    for (int n = 0; n < 4; n++) steer_tenant(24 + n, n);
+    set_links(100, 100, 2, 2, 0);
+    rd_ready_percent = 90;
+    for (int n = 0; n < 4; n++) begin
+      link[n].hold = 1'b1;
+      link[n].reverse = 1'b1;
+      chunks[n] = 0;
+    end
+    index = commands_sent;
+    for (int i = 0; i < 24; i++) begin
+      int length;
+      length = 64 * random_range(1, 16);
+      send_read(24 + i % 4, 200 + 2 * (i % 4) + (i / 4) % 2, allocate(length, random_range(0, 7)), length);
+    end
+    wait_accepted(index + 24);
+    start_reorder_count();
+    for (int i = 0; i < 24 && index + i < model.commands.size(); i++)
+      chunks[i % 4] += model.commands[index + i].chunks.size();
+    for (int n = 0; n < 4; n++) wait_jobs(n, chunks[n]);
+
+    for (int n = 1; n < 4; n++) order.insert(random_range(0, order.size()), n);
+    order.push_back(0);
+    foreach (order[i]) begin
+      int n;
+      int waited;
+      n = order[i];
+      link[n].hold = 1'b0;
+      waited = 0;
+      while (link[n].jobs.size() != 0 && waited < 4000) begin
+        @(core_sample);
+        waited++;
+      end
+      if (link[n].jobs.size() != 0) fail($sformatf("link %0d: %0d held reads not answered", n, link[n].jobs.size()));
+    end
+    wait_idle(4000, "held reads answered newest first");
+    for (int n = 0; n < 4; n++) link[n].reverse = 1'b0;
+
+    held = 0;
+    in_flow = 0;
+    across = 0;
+    for (int n = 0; n < 4; n++) begin
+      held += chunks[n];
+      in_flow += link[n].overtakes_in_flow - count_in_flow[n];
+      across += link[n].overtakes_across_links - count_across[n];
+    end
+    $display("%t order: %0d held chunks answered newest first on links %0d, %0d, %0d and 0, %0d ahead of their flow, %0d across links",
+             $realtime, held, order[0], order[1], order[2], in_flow, across);
+    if (in_flow < held - 8)
+      fail($sformatf("%0d of %0d held chunks closed ahead of an earlier chunk of their flow, expected %0d", in_flow, held,
+                     held - 8));
+    if (across < held - chunks[0])
+      fail($sformatf("%0d held chunks closed ahead of an older read on another link, expected %0d", across,
+                     held - chunks[0]));
+  endtask
+
   task automatic run_order();
     int switches;
     watchdog_ns = 40000.0;
@@ -1506,8 +1622,10 @@ module dsb_tb;
 
     set_links(100, 80, 4, 80, 1);
     rd_ready_percent = 85;
+    start_reorder_count();
     random_traffic(160, 64, 20, 12, 8);
     wait_idle(40000, "interleaved flows");
+    require_reordering("interleaved flows", 5, 20);
 
     // two 4 KB reads whose chunks interleave on trn_rd
     steer_tenant(0, 0);
@@ -1551,20 +1669,28 @@ module dsb_tb;
     link[1].reverse = 1'b0;
 
     boundary_reads();
+    held_reads_newest_first();
     every_flow();
 
-    // reads and writes of a few flows under random ready
+    // reads and writes of a few flows under random ready, with tenants 0 and
+    // 1 back on their default entries so that both sockets take flows
+    for (int t = 0; t < 2; t++)
+      reg_write(REG_AFFINITY + 12'(t), 40'(affinity_value(int'(model.spill_thresh), 4'b1111, t, 1'b1, 1'b0, 1'b0)));
     set_links(60, 70, 2, 60, 1);
     link[2].reverse = 1'b1;
     rd_ready_percent = 60;
+    start_reorder_count();
     random_traffic(120, 24, 40, 6, 4);
     wait_idle(40000, "mixed flows");
+    // few flows may leave a link with few reads, so only the share is required
+    require_reordering("mixed flows", 0, 20);
     link[2].reverse = 1'b0;
 
     check_counters();
     for (int f = 0; f < 12; f++) reg_check(REG_FLOW_STATE + 12'(f));
     reg_check(REG_FLOW_STATE + 12'd40);
     reg_check(REG_FLOW_STATE + 12'd50);
+    for (int f = 200; f < 208; f++) reg_check(REG_FLOW_STATE + 12'(f));
   endtask
 
   // A 64-byte write of a fresh flow goes to link 0 by its tenant's mask, and
