@@ -72,7 +72,8 @@
    "+test=ring",
    "+test=reset_alone",
    "+test=reset_min",
-   "+test=clocks"
+   "+test=clocks",
+   "+test=counters"
   ],
   "timescale": "1ns/1ps"
  },

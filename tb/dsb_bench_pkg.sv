@@ -100,6 +100,7 @@ package dsb_bench_pkg;
     // state
     dsb_cpl_job jobs[$];
     dsb_cpl_job strays[$];
+    int stray_beats;
     bit tag_busy[64];
     longint tag_free_cycle[64];
     int tags_in_use;
@@ -157,6 +158,7 @@ package dsb_bench_pkg;
     function void reset(longint link_cycle);
       jobs.delete();
       strays.delete();
+      stray_beats = 0;
       foreach (tag_busy[t]) begin
         tag_busy[t] = 0;
         tag_free_cycle[t] = link_cycle - 1000;
@@ -212,7 +214,7 @@ package dsb_bench_pkg;
     endfunction
 
     function bit busy();
-      return jobs.size() != 0 || strays.size() != 0 || cpl_valid || write_open;
+      return jobs.size() != 0 || strays.size() != 0 || stray_beats != 0 || cpl_valid || write_open;
     endfunction
 
     // One clk_link edge: take what transfers at it and choose the next inputs.
@@ -388,6 +390,11 @@ package dsb_bench_pkg;
       int choice;
       int eligible[$];
       if (!random_chance(cpl_valid_percent)) return;
+      // a long stream of unknown tags, for a run with no read in flight
+      if (strays.size() == 0 && stray_beats != 0) begin
+        stray_beats--;
+        add_stray(stray_beats % 64, 1'(stray_beats % 2), stray_beats % 8 == 3);
+      end
       if (strays.size() != 0) begin
         j = strays.pop_front();
         cpl_job = j;

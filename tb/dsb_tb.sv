@@ -3025,6 +3025,67 @@ module dsb_tb;
     ring_read_over_reset();
   endtask
 
+  // counters: CNT_CMD_DROPPED and every CNT_CPL_UNKNOWN[N] up to saturation
+
+  // One command that the block must drop, by a rule chosen at random. Only
+  // a write with a length of its own owns transport beats, so it is rare.
+  task automatic send_dropped();
+    int tenant;
+    int flow;
+    logic [63:0] address;
+    tenant = random_range(0, 255);
+    flow = random_range(0, 255);
+    address = 64'h0000_0200_0000_0000 + 64'(512 * random_range(0, 4095));
+    if (random_chance(2)) begin
+      send_write(tenant, flow, address, 64 * random_range(1, 4), -1, 0, 15'(1 << random_range(0, 14)));
+      return;
+    end
+    case (random_range(0, 5))
+      0: send_read(tenant, flow, address, 512, 15'(1 << random_range(0, 14)));
+      1: send_read(tenant, flow, address + 64'(random_range(1, 63)), 512);
+      2: send_read(tenant, flow, address, 64 * random_range(0, 8) + random_range(1, 63));
+      3: send_read(tenant, flow, address, 0);
+      4: send_write(tenant, flow, address, 0);
+      default: send_read(tenant, flow, 64'hffff_ffff_ffff_fe00 - 64'(512 * random_range(0, 3)), 4096);
+    endcase
+  endtask
+
+  // Dropped commands and completions of unused tags on every link, then the
+  // counters against the bench's count, which saturates at 65,535.
+  task automatic drop_and_count(int count, string what);
+    for (int i = 0; i < count; i++) send_dropped();
+    for (int n = 0; n < 4; n++) link[n].stray_beats = count;
+    wait_idle(5 * count + 2000, what);
+    check_counters();
+  endtask
+
+  task automatic run_counters();
+    logic [39:0] value;
+    watchdog_ns = 300000.0;
+    power_on();
+    set_links(100, 100, 2, 8, 0);
+    rd_ready_percent = 100;
+
+    drop_and_count(65534, "65,534 dropped commands and unknown completions");
+    drop_and_count(1, "the 65,535th dropped command and unknown completion");
+    drop_and_count(2, "two more dropped commands and unknown completions");
+    reg_read(REG_CNT_CMD_DROPPED, value);
+    $display("%t counters: CNT_CMD_DROPPED reads %0d after %0d dropped commands", $realtime, value,
+             model.cnt_cmd_dropped);
+    if (value !== 40'd65535) fail($sformatf("CNT_CMD_DROPPED = %0d after 65,537 dropped commands", value));
+
+    // dropped commands changed no flow state, and the block still works
+    for (int f = 0; f < 256; f += 15) reg_check(REG_FLOW_STATE + 12'(f));
+    random_traffic(24, 16, 40, 8, 4);
+    wait_idle(8000, "traffic after the counters saturated");
+    check_counters();
+
+    // rst_n clears the saturated counters
+    pulse_reset(8);
+    wait_release();
+    check_counters();
+  endtask
+
   // clocks: the divided clocks seen through phase_link, phase_cmd and port timing
 
   task automatic glitch_checks();
@@ -3118,6 +3179,7 @@ module dsb_tb;
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "clocks": run_clocks();
+      "counters": run_counters();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     wait_core(20);
