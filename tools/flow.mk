@@ -164,14 +164,18 @@ check-floorplan: $(DSB_WORK)/placed.def
 flow/pin_order.txt: rtl/dsb.sv scripts/pin_order.py
 	python3 scripts/pin_order.py rtl/dsb.sv > $@
 
-# simulator, four-state
+# One bench run in the simulator, four-state. SIM_SEED sets the bench's own
+# seed as well as the simulator's, because the bench draws its stimulus from
+# +seed and not from the simulator.
 SIM_FILES ?= tb/files.f
 SIM_TOP ?= dsb_tb
-SIM_SEED ?= 1
+SIM_TEST ?= workload
+SIM_SEED ?=
 
 .PHONY: sim
 sim:
-	poppy sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+	poppy sim $(SIM_OPTIONS) $(SIM_MODELS) -f $(DSB_FILES) -f $(SIM_FILES) --top $(SIM_TOP) \
+	  +test=$(SIM_TEST) $(if $(SIM_SEED),--seed $(SIM_SEED) +seed=$(SIM_SEED)) $(SIM_ARGS)
 
 # setup timing of the placed layout by clock
 .PHONY: timing
