@@ -21,7 +21,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-mutants
 
 docs:
-	@for f in doc/*.rst tools/README.rst model/murphi/README.rst; do \
+	@for f in doc/*.rst tb/README.rst tools/README.rst model/murphi/README.rst; do \
 	  python3 -m docutils --halt=warning $$f /dev/null || exit 1; done
 
 # what CI runs on every landing

@@ -9,12 +9,13 @@ were fixed in the plan. A second review of the plan found six more cases, S1 to 
 were fixed the same way. No requirement was eased.
 
 The last column names the check that covers each case. The testbench runs are workload,
-latency, order, balance, backpressure, errors, ring, reset_alone, reset_min and clocks,
-and all ten pass. The two Murphi models pass under ``make model``, and the first
-synthesis is recorded in ``runs/``. A row is covered once the checks that it names exist
-and pass, and open where one of them is still to come or does not pass yet. The layout
-checks refer to the routed layout r14 and its whole sign-off run (``runs/signoff.rst``);
-the clock-tree targets under R2 are still missed.
+latency, order, balance, backpressure, errors, ring, reset_alone, reset_min, clocks and
+counters, as *DSB testbench* describes them, and all eleven pass. The two Murphi models
+pass under ``make model``, and the first synthesis is recorded in ``runs/``. A row is
+covered once the checks that it names exist and pass, and open where one of them is still
+to come or does not pass yet. The layout checks refer to the routed layout r14 and its
+whole sign-off run (``runs/signoff.rst``); the clock-tree targets under R2 are still
+missed.
 
 
 First review

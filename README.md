@@ -79,9 +79,11 @@ here stands in for it.
     make views      # hand-off views of the final layout in build/dsb/views
     make model      # the two Murphi models (outside CI, about 3 minutes)
     make bench      # sign-off's bench group alone
+    make sim SIM_TEST=order SIM_SEED=2   # one bench run in the simulator
 
 Which program runs each step, and their versions, is in tools/README.rst. The
 specification is doc/spec.rst, the port-level behaviour doc/interface.rst, the
 review findings doc/design_review.rst and the integration notes
-doc/integration.rst. runs/ holds the records of the runs that decided
+doc/integration.rst. The testbench's runs, and the mutants that survived
+them, are described in tb/README.rst. runs/ holds the records of the runs that decided
 something, with the table of layout runs in runs/runs.rst.
