@@ -31,10 +31,13 @@ export GDS_ALLOW_EMPTY = fakeram.*
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export NUM_CORES ?= 4
 
-# floorplan: outline from the synthesized area, pins from the pin order
+# floorplan: the outline fixed at RTL freeze, 53% starting utilization at
+# 1.2:1 (core 321.84 x 267.84 um in a 2.16 um margin), pins from the pin order
 export PRE_FLOORPLAN_TCL = $(DSB_HOOKS)/floorplan.tcl
 export DSB_UTILIZATION = 53
-export DSB_ASPECT = 1.2
+export DSB_CORE_WIDTH = 321.84
+export DSB_CORE_HEIGHT = 267.84
+export DSB_CORE_MARGIN = 2.16
 export POST_FLOORPLAN_TCL = $(DSB_HOOKS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(DSB_HOOKS)/pins.tcl
 

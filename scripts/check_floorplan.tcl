@@ -77,11 +77,35 @@ set utilization [expr {100.0 * $synthesized / ($core_w * $core_h)}]
 check utilization [expr {abs($utilization - $target) <= 1.5}] \
   [format "%.1f%% of the core at the floorplan, target %s%%" $utilization $target]
 
-# outline
-set target [dict get $settings DSB_ASPECT]
-set aspect [expr {$core_w / $core_h}]
-check aspect [expr {abs($aspect - $target) <= 0.02}] \
-  [format "core %.3f x %.3f um, %.3f:1, target %s:1" $core_w $core_h $aspect $target]
+# outline: the flow's fixed figures, and the goals of the limits file
+set width [dict get $settings DSB_CORE_WIDTH]
+set height [dict get $settings DSB_CORE_HEIGHT]
+check core [expr {abs($core_w - $width) < 0.001 && abs($core_h - $height) < 0.001}] \
+  [format "core %.3f x %.3f um, fixed at %s x %s um" $core_w $core_h $width $height]
+
+set goals [dict create]
+set handle [open signoff/dsb.limits.toml]
+set figure ""
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*figure\s*=\s*"(\w+)"} $line -> figure]} continue
+  if {$figure ne "" && [regexp {^\s*(min|max)\s*=\s*([0-9.]+)} $line -> bound value]} {
+    dict set goals $figure $bound $value
+  }
+}
+close $handle
+foreach {figure bound} {die_area_um2 max die_aspect min die_aspect max} {
+  if {![dict exists $goals $figure $bound]} {
+    check $figure 0 "no $bound for $figure in signoff/dsb.limits.toml"
+  }
+}
+set die_w [expr {$die_x1 - [um [$die xMin]]}]
+set die_h [expr {$die_y1 - [um [$die yMin]]}]
+set area [expr {$die_w * $die_h}]
+set aspect [expr {$die_w / $die_h}]
+check die_area [expr {$area <= [dict get $goals die_area_um2 max]}] \
+  [format "die %.3f x %.3f um, %.1f um2, at most %s" $die_w $die_h $area [dict get $goals die_area_um2 max]]
+check die_aspect [expr {$aspect >= [dict get $goals die_aspect min] && $aspect <= [dict get $goals die_aspect max]}] \
+  [format "%.4f:1, between %s and %s" $aspect [dict get $goals die_aspect min] [dict get $goals die_aspect max]]
 
 # macros
 set macros {}

@@ -91,3 +91,15 @@ min = 68.0
 [[goal]]
 figure = "bench_cpl_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 53% starting utilization, 1.2:1 wider than tall
+# (core 321.84 x 267.84 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 88768
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
