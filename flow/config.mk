@@ -62,19 +62,19 @@ export PRE_DETAIL_PLACE_TCL = $(DSB_HOOKS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(DSB_HOOKS)/place_repair.tcl
 
 # clock tree: port delays follow the built tree, so the constraints are read
-# again before timing repair
+# again before timing repair. The hold margin comes on top of the 8 ps hold
+# uncertainty of the constraints; the routed repair keeps the same margin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DSB_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(DSB_HOOKS)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # The skew bound leaves 30 ps of the 80 ps limit to routing. The slew aim at
 # the slow corner keeps clock pins under 60 ps at the typical one. SLVT
-# buffers keep the insertion delay near 350 ps from the east root to the west
-# edge. The divider gates are not copied, since their outputs carry the
-# generated clocks.
+# buffers from BUFx4 up: a BUFx2 leaf fed a reorder row gate with a 129 ps
+# slew. No clock gate is copied; the divider gates carry the generated clocks.
 DSB_MAX_SKEW ?= 50
-DSB_CLOCK_BUFFERS = $(foreach size,2 4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+DSB_CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew $(DSB_MAX_SKEW) -max_slew 70 -no_gate_clones -buf_list {$(DSB_CLOCK_BUFFERS)}
 
 # routing: signals on M2 to M7, clock trunks on M5 and M6

@@ -125,6 +125,8 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(DSB_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] ring_clock.tcl]
+estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1

@@ -28,6 +28,19 @@ foreach gate {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg} {
   utl::report "Clock: $gate moved beside the clk_core pin"
 }
 
+# The clock wrappers instantiate RVT gates. The two divider gates become SLVT
+# gates of a strong drive here, and are kept, since the generated clocks are
+# defined on their outputs. The tree builder may size every other clock gate
+# in LVT or SLVT: the dont-use list of the stage, which the flow applies after
+# this script, is read without ICG* from here on. On run r14 the data gates
+# stayed RVT at the smallest size, and their subtrees set the latest sinks.
+set gate_master [[ord::get_db] findMaster ICGx5p33DC_ASAP7_75t_SL]
+foreach gate {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg} {
+  [$block findInst $gate] swapMaster $gate_master
+}
+set_dont_touch [get_cells {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg}]
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+
 # Macro clock pins off the tree
 # The tree builder would put every SRAM on one macro tree, clocked well ahead
 # of the registers around it. We take their clock pins off now and hang each
@@ -42,3 +55,4 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::report "Clock: [llength $::macro_clock_pins] macro clock pins taken off their nets"
+
