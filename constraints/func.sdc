@@ -95,14 +95,20 @@ set test_delay [expr {0.25 * $core_period}]
 set_input_delay {*}$outside -max $test_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 
-# east: scan ports, each on the clock of its chain, with a quarter period outside
-set chain_clocks {clk_cmd clk_core clk_core clk_core clk_core clk_link clk_link clk_ring}
+# east: scan ports, with a quarter period outside
+# A chain can pass through lockup latches from one clock tree to another, so
+# each scan_in is timed on the clock of its chain's first flop and each
+# scan_out on that of its last, as DSB_SCAN_CHAINS in flow/config.mk plans them.
+set scan_in_clocks {clk_cmd clk_core clk_core clk_core clk_core clk_core clk_link clk_link}
+set scan_out_clocks {clk_core clk_core clk_core clk_core clk_core clk_link clk_link clk_ring}
 set chain 0
-foreach clock $chain_clocks {
-  set outside [at_mean_arrival $clock]
-  set scan_delay [expr {0.25 * [dict get $periods $clock]}]
+foreach in_clock $scan_in_clocks out_clock $scan_out_clocks {
+  set outside [at_mean_arrival $in_clock]
+  set scan_delay [expr {0.25 * [dict get $periods $in_clock]}]
   set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set outside [at_mean_arrival $out_clock]
+  set scan_delay [expr {0.25 * [dict get $periods $out_clock]}]
   set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   incr chain

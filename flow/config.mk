@@ -51,10 +51,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DSB_HOOKS)/scan_stitch.tcl
 
-# Clock of scan chains 0 to 7, by their flops: 645 on clk_cmd, 31,900 on
-# clk_core, 18,600 on clk_link and 160 on clk_ring. The constraints time the
-# scan ports on the same clocks.
-export DSB_SCAN_CHAINS = clk_cmd clk_core clk_core clk_core clk_core clk_link clk_link clk_ring
+# Clocks of scan chains 0 to 7 in shift order, joined by "+" where a chain
+# passes through a lockup latch to the next clock tree. The domains hold 645
+# (clk_cmd), 31,921 (clk_core), 18,737 (clk_link) and 160 (clk_ring) flops,
+# which the stitch joins in this order and cuts into eight chains of 6,432 or
+# 6,433. The constraints time each scan_in on the clock of its chain's first
+# flop and each scan_out on that of its last.
+export DSB_SCAN_CHAINS = clk_cmd+clk_core clk_core clk_core clk_core clk_core clk_core+clk_link clk_link clk_link+clk_ring
 export PRE_DETAIL_PLACE_TCL = $(DSB_HOOKS)/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(DSB_HOOKS)/place_repair.tcl
 

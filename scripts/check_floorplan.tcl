@@ -246,10 +246,16 @@ foreach clock {clk_core clk_link clk_cmd clk_ring} {
     dict set domain [get_full_name $cell] $clock
   }
 }
+proc clock_of {inst} {
+  set name [plain_name $inst]
+  expr {[dict exists $::domain $name] ? [dict get $::domain $name] : "none"}
+}
 
 proc is_repeater {inst} { regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] }
+proc is_lockup {inst} { string match scan_lockup_* [plain_name $inst] }
 
-# The scan pins and ports that a net reaches through buffers and inverters
+# The scan pins and ports that a net reaches through buffers and inverters:
+# the SI of a scan flop, the D of a lockup latch or a scan_out port
 proc scan_sinks {net} {
   set found {}
   set nets [list $net]
@@ -262,7 +268,8 @@ proc scan_sinks {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst])} {
         lappend found $inst
       } elseif {[is_repeater $inst]} {
         foreach out [$inst getITerms] {
@@ -291,51 +298,105 @@ proc driving_register {iterm} {
   return ""
 }
 
+# A first synchronizer stage takes its D from the other side of clk_ring.
+proc first_stage {inst} {
+  set source [driving_register [$inst findITerm D]]
+  if {$source eq "" || ![dict exists $::domain $source]} { return 0 }
+  expr {([dict get $::domain $source] eq "clk_ring") != ([clock_of $inst] eq "clk_ring")}
+}
+
 set scan_flops 0
 set plain_flops 0
+set lockups {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} { incr scan_flops }
   if {[string match DFFHQN* $master]} { incr plain_flops }
+  if {[is_lockup $inst]} { lappend lockups [plain_name $inst] }
 }
 
+# Each chain: its flops, the lockup latch at each change of clock tree and no
+# other, a latch transparent while low on the clock net of the flop before
+# it, and no segment that ends on a first synchronizer stage.
+set plan [dict get $settings DSB_SCAN_CHAINS]
 set chained 0
+set lengths {}
+set latched {}
 set problems {}
 set summary {}
-for {set index 0} {$index < 8} {incr index} {
+for {set index 0} {$index < [llength $plan]} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend problems "scan_in\[$index\] missing or unconnected"
+    continue
+  }
   set sinks [scan_sinks [$bterm getNet]]
   set clocks {}
   set length 0
-  set last ""
+  set before ""
+  set latch ""
   while {[llength $sinks] == 1 && ![string match scan_out* [lindex $sinks 0]]} {
     set inst [lindex $sinks 0]
-    set name [plain_name $inst]
-    lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
-    set last $inst
+    if {[is_lockup $inst]} {
+      set name [plain_name $inst]
+      lappend latched $name
+      if {$before eq "" || $latch ne ""} {
+        lappend problems "$name in chain $index follows no flop"
+      } else {
+        if {![string match DLL* [[$inst getMaster] getName]]} {
+          lappend problems "$name is a [[$inst getMaster] getName], not a latch transparent while low"
+        }
+        if {[[$inst findITerm CLK] getNet] ne [[$before findITerm CLK] getNet]} {
+          lappend problems "$name is not clocked with [plain_name $before]"
+        }
+        if {[first_stage $before]} {
+          lappend problems "chain $index has the first synchronizer stage [plain_name $before] before $name"
+        }
+      }
+      set latch $name
+      set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+      continue
+    }
+    set clock [clock_of $inst]
+    if {$before ne ""} {
+      set crossing [expr {$clock ne [clock_of $before]}]
+      if {$crossing && $latch eq ""} {
+        lappend problems "chain $index passes from [clock_of $before] to $clock at [plain_name $inst] without a lockup latch"
+      } elseif {!$crossing && $latch ne ""} {
+        lappend problems "$latch in chain $index sits between two flops on $clock"
+      }
+    }
+    if {[lindex $clocks end] ne $clock} { lappend clocks $clock }
+    set before $inst
+    set latch ""
     incr length
     if {$length > 100000} break
     set sinks [scan_sinks [[$inst findITerm QN] getNet]]
   }
-  set clocks [lsort -unique $clocks]
-  set planned [lindex [dict get $settings DSB_SCAN_CHAINS] $index]
-  if {$clocks ne [list $planned]} { lappend problems "chain $index is on {$clocks}, planned $planned" }
+  if {[join $clocks +] ne [lindex $plan $index]} {
+    lappend problems "chain $index runs over [join $clocks +], planned [lindex $plan $index]"
+  }
   if {$sinks ne [list "scan_out\[$index\]"]} {
-    lappend problems "chain $index ends at [plain_name $last] with [llength $sinks] scan loads"
+    lappend problems "chain $index ends after [expr {$before eq {} ? {its port} : [plain_name $before]}] with [llength $sinks] scan loads"
+  } elseif {$latch ne ""} {
+    lappend problems "chain $index ends on the lockup latch $latch"
+  } elseif {$before ne "" && [first_stage $before]} {
+    lappend problems "chain $index ends on the first synchronizer stage [plain_name $before]"
   }
-  if {$last ne ""} {
-    set source [driving_register [$last findITerm D]]
-    if {$source ne "" && [dict exists $domain $source]} {
-      set crossing [expr {([dict get $domain $source] eq "clk_ring") != ([lindex $clocks 0] eq "clk_ring")}]
-      if {$crossing} { lappend problems "chain $index ends on the first synchronizer stage [plain_name $last]" }
-    }
-  }
-  lappend summary "$index:[lindex $clocks 0]:$length"
+  lappend summary "$index:[join $clocks +]:$length"
+  lappend lengths $length
   incr chained $length
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend problems "lengths differ by more than one flop"
+}
+foreach name $lockups {
+  if {$name ni $latched} { lappend problems "$name is on no chain" }
 }
 if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan flops on chains" }
 if {$plain_flops != 0} { lappend problems "$plain_flops plain DFFHQN flops left" }
-check scan_chains [expr {[llength $problems] == 0}] "[join $summary { }]; [join $problems {, }]"
+check scan_chains [expr {[llength $problems] == 0}] \
+  "[join $summary { }]; [llength $latched] lockup latches; [join [lrange $problems 0 9] {, }]"
 
 # routing layers
 set top [dict get $settings MAX_ROUTING_LAYER]

@@ -22,6 +22,8 @@ TOKEN = re.compile(r"""
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+LOCKUP = re.compile(r"^scan_lockup_")
+LOW_LATCH = re.compile(r"^DLL")
 
 
 class NetlistError(Exception):
@@ -198,7 +200,8 @@ def main():
     out_port = {root(bit): position for position, bit in enumerate(scan_out)}
 
     # Every load that a net reaches through buffers and inverters that is a scan
-    # input or a scan_out port, with the number of inversions on the way.
+    # input, the D of a lockup latch or a scan_out port, with the number of
+    # inversions on the way.
     def scan_sinks(net):
         sinks = []
         seen = set()
@@ -214,6 +217,8 @@ def main():
                 master, _, pins = instances[index]
                 if SCAN_FLOP.match(master) and pin == "SI":
                     sinks.append(("flop", index, inversions))
+                elif LOCKUP.match(instances[index][1]) and pin == "D":
+                    sinks.append(("latch", index, inversions))
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                     output = pins.get("Y")
                     if output is not None:
@@ -224,8 +229,10 @@ def main():
     problems = []
     chained = set()
     chains = []
+    latched = set()
     for position, port in enumerate(scan_in):
         length = 0
+        latches = 0
         inversions = 0
         net = port
         last = port
@@ -240,11 +247,22 @@ def main():
             if kind == "port":
                 if target != position:
                     problems.append(f"chain {position} ends at scan_out[{target}] ({length} flops)")
-                chains.append((position, length, inversions % 2))
+                chains.append((position, length, inversions % 2, latches))
                 break
-            if target in chained:
+            if target in chained or target in latched:
                 problems.append(f"chain {position} reaches {instances[target][1]} a second time")
                 break
+            if kind == "latch":
+                master, last, pins = instances[target]
+                if not LOW_LATCH.match(master):
+                    problems.append(f"chain {position}: {last} is a {master}, not a latch transparent while low")
+                latched.add(target)
+                latches += 1
+                net = pins.get("Q")
+                if net is None:
+                    problems.append(f"chain {position}: {last} ({master}) has no Q connection")
+                    break
+                continue
             chained.add(target)
             length += 1
             inversions += 1
@@ -258,9 +276,14 @@ def main():
     if len(chained) != scan_flops:
         problems.append(f"{scan_flops - len(chained)} of {scan_flops} scan flops are on no chain")
 
-    for position, length, inverting in chains:
-        print(f"chain {position}: {length} flops, scan_out {'inverted' if inverting else 'true'}")
-    print(f"{len(chained)} of {scan_flops} scan flops on {len(chains)} chains")
+    lockups = sum(1 for _, name, _ in instances if LOCKUP.match(name))
+    if len(latched) != lockups:
+        problems.append(f"{lockups - len(latched)} of {lockups} lockup latches are on no chain")
+
+    for position, length, inverting, latches in chains:
+        print(f"chain {position}: {length} flops, {latches} lockup latches, "
+              f"scan_out {'inverted' if inverting else 'true'}")
+    print(f"{len(chained)} of {scan_flops} scan flops and {len(latched)} lockup latches on {len(chains)} chains")
     for problem in problems:
         print(f"scan chains: {problem}", file=sys.stderr)
     if problems or not chains:
@@ -270,8 +293,8 @@ def main():
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "chains.f"), "w") as handle:
         handle.write(f"+chains={len(chains)}\n")
-        for position, length, inverting in chains:
-            handle.write(f"+length{position}={length} +invert{position}={inverting}\n")
+        for position, length, inverting, latches in chains:
+            handle.write(f"+length{position}={length} +invert{position}={inverting} +latches{position}={latches}\n")
 
     # Taps and fillers have no pins and no Liberty function.
     pinless = sorted({master for master, _, pins in instances if not pins})

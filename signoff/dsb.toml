@@ -47,6 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# lockup latches where a scan chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a scan bit from the falling edge of its clock, so the next clock tree takes it half a test cycle later whatever the skew between the trees"
+
 # clock domain crossings: the ring register handshake and the resets
 [[crossing]]
 scheme = "synchroniser"

@@ -4,7 +4,6 @@
 module scan_shift_tb;
 
   localparam int  CHAINS = 8;
-  localparam int  TAIL = 256;
   localparam real PERIOD_NS = 10.0;
 
   logic       clk_core = 1'b0;
@@ -108,6 +107,7 @@ module scan_shift_tb;
   int chains;
   int length [CHAINS];
   int invert [CHAINS];
+  int latches [CHAINS];
   int longest;
 
   // One random bit stream a chain, from a seed of its own, so that two chains of
@@ -134,6 +134,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
           !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain]) ||
+          !$value$plusargs($sformatf("latches%0d=%%d", chain), latches[chain]) ||
           length[chain] < 1) begin
         $fatal(1, "scan: no length or polarity for chain %0d", chain);
       end
@@ -148,7 +149,10 @@ module scan_shift_tb;
     rst_n = 1'b1;
 
     // At the falling edge after m shift edges, chain c shows bit m - length[c].
-    for (int cycle = 0; cycle < longest + TAIL; cycle++) begin
+    // A lockup latch adds no cycle, since it passes its bit on at the falling
+    // edge. Twice the longest chain loads every chain full and shifts all of
+    // it out, so every flop hands on a bit that is checked.
+    for (int cycle = 0; cycle < 2 * longest; cycle++) begin
       @(negedge clk_core);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
@@ -170,9 +174,10 @@ module scan_shift_tb;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d, %0d flops, %s, %0d bits checked, %0d wrong", chain, length[chain],
-               invert[chain] ? "inverted" : "true", checked[chain], errors[chain]);
-      if (errors[chain] != 0 || checked[chain] < TAIL) begin
+      $display("scan: chain %0d, %0d flops, %0d lockup latches, %s, %0d bits checked, %0d wrong",
+               chain, length[chain], latches[chain], invert[chain] ? "inverted" : "true",
+               checked[chain], errors[chain]);
+      if (errors[chain] != 0 || checked[chain] < length[chain]) begin
         failed++;
       end
     end
@@ -181,7 +186,7 @@ module scan_shift_tb;
     end else if (failed != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
     end else begin
-      $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, longest + TAIL);
+      $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, 2 * longest);
     end
     $finish;
   end

@@ -1,6 +1,10 @@
 # Scan chains stitched by location after global placement
-# Eight chains, each inside one clock domain. A chain never ends on the first
-# stage of a synchronizer, whose output would then leave the block.
+# Each clock domain is walked along one Hilbert curve over the core, the walks
+# are joined in the order that DSB_SCAN_CHAINS gives, and the joined walk is
+# cut into chains of equal length. A chain thus passes from one clock tree to
+# another only where two walks meet, and a lockup latch sits at each such
+# place. The walks run in turn forwards and backwards along the curve, so each
+# join falls between flops near the same end of it.
 
 set block [ord::get_db_block]
 
@@ -56,59 +60,104 @@ proc first_stage {inst domain} {
   expr {$own_ring != $source_ring}
 }
 
-# Chain i runs on the clock that DSB_SCAN_CHAINS names in place i; the
-# constraints time each scan port on that clock.
-set chains [dict create]
-set index 0
-foreach clock $::env(DSB_SCAN_CHAINS) {
-  dict lappend chains $clock $index
-  incr index
+# Plan: each chain's clocks in order, joined by "+". The domains are walked
+# in the order in which the plan first names them.
+set plan $::env(DSB_SCAN_CHAINS)
+set order {}
+foreach chain $plan {
+  foreach clock [split $chain +] {
+    if {$clock ni $order} { lappend order $clock }
+  }
 }
 dict for {clock members} $flops {
-  if {![dict exists $chains $clock]} {
-    utl::error FLW 913 "Scan: [llength $members] flops on $clock, which has no chain"
+  if {$clock ni $order} {
+    utl::error FLW 913 "Scan: [llength $members] flops on $clock, which no chain names"
   }
 }
-dict for {clock indices} $chains {
+foreach clock $order {
   if {![dict exists $flops $clock]} {
-    utl::error FLW 914 "Scan: chains $indices are on $clock, which has no flops"
+    utl::error FLW 914 "Scan: the chains name $clock, which has no flops"
   }
 }
 
-proc x_of {inst} { lindex [$inst getLocation] 0 }
-proc y_of {inst} { lindex [$inst getLocation] 1 }
-
-# Each domain is cut into strips by x, one a chain, and each strip is walked
-# in a snake of 10 um bands from south to north (lsort keeps the order of equal keys).
-set dbu [$block getDbUnitsPerMicron]
-set band [expr {10 * $dbu}]
-set ordered [dict create]
-dict for {clock indices} $chains {
-  set members [lsort -integer -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} [dict get $flops $clock]]
-  set count [llength $indices]
-  set total [llength $members]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * $total / $count}]
-    set last [expr {($strip + 1) * $total / $count - 1}]
-    set keyed {}
-    foreach inst [lrange $members $first $last] {
-      set row [expr {[y_of $inst] / $band}]
-      set x [expr {$row % 2 ? -[x_of $inst] : [x_of $inst]}]
-      lappend keyed [list $row $x $inst]
+# Position along a Hilbert curve through a grid of 1024 by 1024 cells, which
+# enters the core at its south-west corner and leaves it at the south-east.
+proc hilbert_index {column row} {
+  set index 0
+  for {set size 512} {$size > 0} {set size [expr {$size / 2}]} {
+    set right [expr {($column & $size) > 0}]
+    set up [expr {($row & $size) > 0}]
+    incr index [expr {$size * $size * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set column [expr {1023 - $column}]
+        set row [expr {1023 - $row}]
+      }
+      lassign [list $row $column] column row
     }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    set chain [lmap entry $keyed {lindex $entry 2}]
-
-    # no chain ends on a first synchronizer stage
-    for {set end [expr {[llength $chain] - 1}]} {$end > 0 && [first_stage [lindex $chain $end] $domain]} {incr end -1} {}
-    if {$end != [llength $chain] - 1} {
-      set tail [lindex $chain end]
-      lset chain end [lindex $chain $end]
-      lset chain $end $tail
-    }
-    dict set ordered [lindex $indices $strip] [list $clock $chain]
   }
+  return $index
+}
+
+set core [$block getCoreArea]
+set span [expr {max([$core dx], [$core dy])}]
+set walk {}
+set backwards 0
+foreach clock $order {
+  set keyed {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getLocation] x y
+    set column [expr {($x - [$core xMin]) * 1023 / $span}]
+    set row [expr {($y - [$core yMin]) * 1023 / $span}]
+    lappend keyed [list [hilbert_index $column $row] $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  if {$backwards} {
+    set keyed [lreverse $keyed]
+  }
+  foreach entry $keyed {
+    lappend walk [list $clock [lindex $entry 1]]
+  }
+  set backwards [expr {!$backwards}]
+}
+
+# No segment ends on a first synchronizer stage, whose output would then reach
+# a lockup latch or leave the block. The nearest other flop takes its place.
+proc end_off_first_stage {segment domain} {
+  set last [expr {[llength $segment] - 1}]
+  for {set end $last} {$end > 0 && [first_stage [lindex $segment $end] $domain]} {incr end -1} {}
+  if {$end != $last} {
+    set tail [lindex $segment $last]
+    lset segment $last [lindex $segment $end]
+    lset segment $end $tail
+  }
+  return $segment
+}
+
+# chains: equal cuts of the walk, each a list of segments of one clock
+set count [llength $plan]
+set total [llength $walk]
+set chains {}
+for {set index 0} {$index < $count} {incr index} {
+  set first [expr {$index * $total / $count}]
+  set last [expr {($index + 1) * $total / $count - 1}]
+  set clocks {}
+  set segments {}
+  set members {}
+  foreach entry [lrange $walk $first $last] {
+    lassign $entry clock inst
+    if {[llength $members] && $clock ne [lindex $clocks end]} {
+      lappend segments [end_off_first_stage $members $domain]
+      set members {}
+    }
+    if {![llength $members]} { lappend clocks $clock }
+    lappend members $inst
+  }
+  lappend segments [end_off_first_stage $members $domain]
+  if {[join $clocks +] ne [lindex $plan $index]} {
+    utl::error FLW 915 "Scan: chain $index runs over [join $clocks +], DSB_SCAN_CHAINS plans [lindex $plan $index]"
+  }
+  lappend chains [list $clocks $segments]
 }
 
 # The port's net, or the net behind the buffer that the flow put on the port
@@ -133,15 +182,38 @@ proc port_net {name direction} {
   return [list $net $bterm]
 }
 
-# wiring: scan_in to the first SI, QN to the next SI, the last QN to scan_out
-foreach index [lsort -integer [dict keys $ordered]] {
-  lassign [dict get $ordered $index] clock chain
+# Wiring: scan_in to the first SI, QN to the next SI, the last QN to scan_out.
+# Between two segments a lockup latch, transparent while its clock is low and
+# clocked by the flop before it, holds the bit until the falling edge, so the
+# next tree takes it half a cycle later whatever the skew between the trees.
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
+set index 0
+foreach chain $chains {
+  lassign $chain clocks segments
   set previous [port_net "scan_in\[$index\]" in]
-  foreach inst $chain {
-    set si [$inst findITerm SI]
-    if {[$si getNet] ne "NULL"} { $si disconnect }
-    $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
+  set before ""
+  foreach segment $segments clock $clocks {
+    if {$before ne ""} {
+      set name scan_lockup_$lockups
+      set latch [odb::dbInst_create $block $latch_master $name]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$before findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$before getLocation]
+      $latch setPlacementStatus PLACED
+      utl::report "Scan: $name in chain $index, from $before_clock at [$before getName] to $clock"
+      incr lockups
+    }
+    foreach inst $segment {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set before [lindex $segment end]
+    set before_clock $clock
   }
 
   # The port was tied low until now; its tie cell goes with its last load.
@@ -163,7 +235,11 @@ foreach index [lsort -integer [dict keys $ordered]] {
     }
     odb::dbNet_destroy $old_net
   }
-  utl::report "Scan: chain $index on $clock, [llength $chain] flops, ends at [[lindex $chain end] getName]"
+  set length [tcl::mathop::+ {*}[lmap segment $segments {llength $segment}]]
+  utl::report "Scan: chain $index of $length flops over [join $clocks +], ends at [$before getName]"
+  incr index
 }
+utl::report "Scan: $lockups lockup latches"
 
+global_connect
 estimate_parasitics -placement
