@@ -33,15 +33,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeram7_256x34 fakeram7_256x32}
-foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+# The cell libraries go first, since the first sets the units (ps, fF).
 foreach vt {LVT SLVT RVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
     read_liberty $lib
   }
+}
+set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeram7_256x34 fakeram7_256x32}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_def $work/placed.def
 read_sdc constraints/func.sdc
@@ -397,6 +398,67 @@ if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan fl
 if {$plain_flops != 0} { lappend problems "$plain_flops plain DFFHQN flops left" }
 check scan_chains [expr {[llength $problems] == 0}] \
   "[join $summary { }]; [llength $latched] lockup latches; [join [lrange $problems 0 9] {, }]"
+
+# scan_en tree: only the designed buffers between the pin and the SE pins, and
+# the slow corner's slew and load limits met on the placement estimate
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set problems {}
+set buffers 0
+set depth 0
+set se_pins 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+set tree_nets {}
+while {[llength $nets]} {
+  set level_nets {}
+  foreach net $nets {
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_repeater $inst]} {
+        incr buffers
+        if {![string match scan_en_buf_* [plain_name $inst]]} {
+          lappend problems "[plain_name $inst] is no buffer of the designed tree"
+        }
+        lappend level_nets [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "SE" && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr se_pins }
+      } else {
+        lappend problems "scan_en reaches [plain_name $inst]/$pin"
+      }
+    }
+  }
+  set nets $level_nets
+  if {[llength $nets]} { incr depth }
+}
+if {$se_pins != $scan_flops} { lappend problems "scan_en reaches $se_pins of $scan_flops scan flops" }
+
+set worst_slew {0 1 -}
+set worst_load {0 1 -}
+foreach name $tree_nets {
+  sta::redirect_string_begin
+  report_check_types -net [get_nets $name] -max_slew -max_capacitance -verbose -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp {max slew\s+Pin (\S+) .\s+max slew\s+(\S+)\s+slew\s+(\S+)} $text -> pin limit value]} {
+    lappend problems "no slew check read on $name"
+    continue
+  }
+  if {$value > $limit} { lappend problems "$pin slew $value over $limit" }
+  if {$value / $limit > [lindex $worst_slew 0] / [lindex $worst_slew 1]} { set worst_slew [list $value $limit $pin] }
+
+  # an input port's net has no load limit
+  if {[regexp {max capacitance\s+Pin (\S+) .\s+max capacitance\s+(\S+)\s+capacitance\s+(\S+)} $text -> pin limit value]} {
+    if {$value > $limit} { lappend problems "$pin load $value over $limit" }
+    if {$value / $limit > [lindex $worst_load 0] / [lindex $worst_load 1]} { set worst_load [list $value $limit $pin] }
+  } elseif {$name ne "scan_en"} {
+    lappend problems "no load check read on $name"
+  }
+}
+check scan_enable [expr {[llength $problems] == 0 && $buffers > 0}] \
+  [format "%d buffers, up to %d from the pin to an SE pin; worst slew %s of %s ps at %s; worst load %s of %s fF at %s; %s" \
+    $buffers $depth {*}$worst_slew {*}$worst_load [join [lrange $problems 0 9] {, }]]
 
 # routing layers
 set top [dict get $settings MAX_ROUTING_LAYER]

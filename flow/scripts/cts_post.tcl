@@ -116,6 +116,7 @@ $clock_pin connect [[$leaf_buffer findITerm A] getNet]
 utl::report "Clock: [$reset_flop getName] clocked ahead of [$leaf_buffer getName]"
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] scan_enable_gates.tcl]
 global_connect
 
 # Constraints again once the tree is built, then timing repair

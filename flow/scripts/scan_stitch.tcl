@@ -241,5 +241,6 @@ foreach chain $chains {
 }
 utl::report "Scan: $lockups lockup latches"
 
+source [file join [file dirname [info script]] scan_enable.tcl]
 global_connect
 estimate_parasitics -placement
