@@ -131,11 +131,13 @@ Test mode and scan
 Scan uses one test clock, clk_scan, at 100 MHz on the ``clk_core`` pin. With
 ``test_mode`` at 1 both divider gates pass every pulse and the ring clock multiplexer
 selects clk_core, and ``scan_en`` opens every data clock gate. Eight chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location in layout within each clock
-domain. In the trial placement the longest two have about 9,370 flops each. The reset
-synchronizers are not on the chains. Only shift is constrained, as the ``shift`` mode. A
-reset with ``test_mode`` back at 0 must follow scan, so that the block starts again from
-a known divider phase.
+``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location in layout, with 6,432 flops on
+chain 0 and 6,433 on each of the others, so a load takes 6,433 shift cycles. Chains 0, 5
+and 7 pass from one clock tree to another through a lockup latch, which adds no shift
+cycle. Each flop passes its bit on inverted, so ``scan_out`` of chain 0 has the polarity
+of its ``scan_in`` and those of chains 1 to 7 are inverted. The reset synchronizers are not on the chains. Only shift is constrained,
+as the ``shift`` mode. A reset with ``test_mode`` back at 0 must follow scan, so that the
+block starts again from a known divider phase.
 
 
 Hand-off views

@@ -361,13 +361,121 @@ Modes
 
 In shift mode ``test_mode`` drives the test enable of the two divider gates and the select
 of the ring multiplexer, and ``scan_en`` drives the test enable of every data clock gate,
-so there is one test clock. Eight scan chains are stitched by location in layout, each
-within one clock domain, so their lengths follow the domains. In the trial placement there
-are four clk_core chains of about 7,980 flops, two clk_link chains of about 9,370, one
-clk_cmd chain of 645 and one clk_ring chain of 160. The longest take 94 us per load at
-100 MHz. ``test_mode`` changes only while ``rst_n`` is low, so every return to functional
-mode ends with the release sequence and a known divider phase.
+so there is one test clock. ``test_mode`` changes only while ``rst_n`` is low, so every
+return to functional mode ends with the release sequence and a known divider phase.
 
+Scan chains
+-----------
+
+The 51,463 scan flops are stitched in layout into eight chains of 6,432 or 6,433 flops, so
+a load takes 6,433 shifts (64.3 us at 100 MHz). The reset synchronizers stay off the
+chains. Each clock domain is walked along one Hilbert curve over the core, and the walks
+are joined in the order clk_cmd (645 flops), clk_core (31,921), clk_link (18,737) and
+clk_ring (160), the second and fourth backwards. The joined walk is then cut into eight
+equal parts. Flops that are close along a Hilbert curve are close on the die, so each
+chain keeps to one part of the core, and since the walks run in turn forwards and
+backwards, each pair of walks meets near one corner. A chain passes from one clock tree
+to another only where two walks meet. That happens three times, so three chains carry a
+lockup latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 16 17 17
+
+   * - chain
+     - clock trees in shift order
+     - flops
+     - ``scan_in`` on
+     - ``scan_out`` on
+   * - 0
+     - clk_cmd, lockup latch, clk_core
+     - 6,432
+     - clk_cmd
+     - clk_core
+   * - 1 to 4
+     - clk_core
+     - 6,433 each
+     - clk_core
+     - clk_core
+   * - 5
+     - clk_core, lockup latch, clk_link
+     - 6,433
+     - clk_core
+     - clk_link
+   * - 6
+     - clk_link
+     - 6,433
+     - clk_link
+     - clk_link
+   * - 7
+     - clk_link, lockup latch, clk_ring
+     - 6,433
+     - clk_link
+     - clk_ring
+
+A lockup latch (``scan_lockup_N``, a DLLx1) is transparent while its clock is low and is
+clocked from the clock net of the flop before it. It takes that flop's bit at the falling
+edge, so the next tree captures it half a test cycle (5 ns) after it was launched, whatever
+the skew between the two trees. The latch adds no shift cycle. In functional mode the same
+path has half a clk_core cycle (470 ps), and it is blocked by ``scan_en`` at 0 in sign-off.
+
+The domain order keeps clk_ring at the end of the last chain, after clk_link. The only
+crossings into and out of clk_ring are therefore clk_link paths, which the functional
+constraints already bound as ring crossings, and no chain starts on the ring tree, which
+runs about 120 ps behind the other registers in shift mode and would miss hold from its
+``scan_in``. No segment ends on the first stage of a synchronizer, since a lockup latch or
+a port would then load it. The constraints time each ``scan_in`` on the clock of its
+chain's first flop and each ``scan_out`` on that of its last.
+
+Once the clock tree is built, each segment between two latches is taken again in order of
+its clock leaves, keeping its first and last flop, and each latch moves onto the leaf of
+the flop before it.
+
+Scan enable tree
+----------------
+
+``scan_en`` is constant in both signed-off modes and only has to settle within a test
+cycle, so its tree is built for the slow corner's slew and load limits alone and is not
+timed. It drives 51,463 scan flop SE pins of about 1.05 fF and 737 clock gate SE pins of
+0.41 fF, about 54.5 pF in all. Liberty allows 320 ps of slew at every SE and buffer input
+at SS. A BUFx24 reaches that at about 470 fF, and its output slew grows by 0.68 ps per fF,
+while the placement estimate prices wire at about 32 ohm and 0.17 fF per um. The tree is
+therefore built from BUFx24 cells in four kinds of stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - stage
+     - loads and placement
+     - buffers (r21)
+     - worst load (r21)
+   * - leaf
+     - at most 130 SE pins within 40 um, at their centroid
+     - 428
+     - 172.3 fF
+   * - branch
+     - at most 8 leaf buffers within 40 um, at their centroid
+     - 77
+     - 32.5 fF
+   * - region
+     - the branches of one of 5 x 4 regions of the core (about 64 x 67 um), and the
+       region buffer to the west, or in the east column the next row away from the pin
+     - 20
+     - 67.2 fF
+   * - root
+     - beside the ``scan_en`` pin, driving the region buffer of the pin's row
+     - 1
+     - 12.8 fF
+
+A leaf of 130 pins carries about 140 fF of pins and 30 fF of wire, which gives about 120 ps
+at its driver and leaves room for the wire and for the cells' moves after the tree is
+built. A buffer whose point falls on a macro goes to the nearest edge of the macro's 3 um
+keep-out that is clear of the others. The chain of region buffers along each row keeps
+every net of the tree within about 100 um of its driver. The tree is about ten buffers deep,
+well inside the 10 ns test cycle. Its buffers and nets are marked dont_touch, so later
+repair leaves them. The clock tree builder moves the data clock gates, some by over 100 um,
+so once it has run each gate's SE pin moves onto the nearest leaf.
 
 Memories
 ========

@@ -192,6 +192,33 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      -
      - sign-off
+   * - r19
+     - clock tree (flow of commit ab18982, chains by clock domain)
+     - +9.5 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 165,151 cells
+     - scan chains
+   * - r20
+     - clock tree (balanced chains, ``scan_en`` leaves of 160 pins)
+     - +12.7 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     -
+     - scan chains
+   * - r21
+     - clock tree (balanced chains and the designed ``scan_en`` tree)
+     - +9.4 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 165,376 cells
+     - scan chains
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -207,3 +234,8 @@ them that the clock skew record describes; r16 is r14 with a shorter buffer list
 repair on extracted wires. WNS and hold for r9 to r18 are the last figures of
 that repair. ``make gds DSB_THREADS=8`` at commit 4e5faa9, from the same
 placement, gave a final DEF and netlist byte for byte equal to r14's.
+
+Runs r19 to r21 start from a synthesized netlist of the frozen RTL (119,228 cells), run on
+4 threads and stop after the clock tree. r19 is the flow before the balanced chains, as a
+reference, and r21 that of the commit that adds the ``scan_en`` tree; r20 was a trial
+between them.

@@ -56,8 +56,11 @@ runs/signoff.rst.
   (table above; runs/clock_skew.rst). The routed tree is about 70 ps more
   skewed than the tree builder's estimate.
 - The instance count is 2.4 times the plan's estimate; runs/first_synthesis.rst
-  gives the reasons. Scan chains follow the clock domains and are unequal
-  (160 to 9,369 flops).
+  gives the reasons.
+- The balanced scan chains (eight of 6,432 or 6,433 flops, three lockup
+  latches) and the designed `scan_en` tree of 526 buffers have been run through
+  the clock tree only (run r21, runs/scan_chains.rst); the routed layout r14
+  and its sign-off still have the old chains.
 - `make signoff` has not yet run as one command: for r14 its parts ran one by
   one (`make gds`, `make views`, the sign-off run and each project check).
 - The hand-off views in handoff/ are first views of r14; SPEF stays in the
