@@ -107,7 +107,9 @@ chains have the structure of r21's:
 - the floorplan check on a DEF with ``scan_lockup_1`` taken out ("chain 5 passes from
   clk_core to clk_link ... without a lockup latch"), on one with a flop moved from chain 3
   to chain 4 ("lengths differ by more than one flop"), on one with a leaf buffer made a
-  BUFx2 (slew 1,138.6 ps over 320), and on r19's placement (plan, balance and tree);
+  BUFx2 (slew 1,138.6 ps over 320), on r19's placement (plan, balance and tree), and with
+  ``scan_in[0]`` put on clk_core in a copy of the functional constraints ("scan_in[0] is
+  timed on clk_core, the end of its chain on clk_cmd");
 - the chain tracer on a netlist with ``scan_lockup_1`` made a DHLx1 ("not a latch
   transparent while low");
 - the shift test on a netlist with the clock of ``scan_lockup_1`` tied high (chain 5,

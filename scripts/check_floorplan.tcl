@@ -384,6 +384,20 @@ for {set index 0} {$index < [llength $plan]} {incr index} {
   } elseif {$before ne "" && [first_stage $before]} {
     lappend problems "chain $index ends on the first synchronizer stage [plain_name $before]"
   }
+
+  # the constraints time the ports on the clocks of the chain's ends
+  set planned [split [lindex $plan $index] +]
+  foreach {port direction clock} [list "scan_in\[$index\]" -from [lindex $planned 0] \
+      "scan_out\[$index\]" -to [lindex $planned end]] {
+    sta::redirect_string_begin
+    report_checks $direction [get_ports $port]
+    set text [sta::redirect_string_end]
+    if {![regexp {(?:Startpoint|Endpoint): \S+ \((?:input|output) port clocked by (\S+)\)} $text -> port_clock]} {
+      lappend problems "no timed path read at $port"
+    } elseif {$port_clock ne $clock} {
+      lappend problems "$port is timed on $port_clock, the end of its chain on $clock"
+    }
+  }
   lappend summary "$index:[join $clocks +]:$length"
   lappend lengths $length
   incr chained $length
