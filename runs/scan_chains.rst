@@ -39,8 +39,9 @@ Results
 -------
 
 Wire is the Manhattan length from each chain element to the next. Slew and load are on
-the placement estimate at SS. Shift hold is OpenROAD's timer on the clock tree database
-with the shift constraints and estimated wires, one corner loaded at a time.
+the placement estimate at SS. Shift hold is read by the layout tool's timer on the clock
+tree database, with the shift constraints, propagated clocks and estimated wires, one
+corner loaded at a time.
 
 .. list-table::
    :header-rows: 1
