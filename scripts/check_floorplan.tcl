@@ -33,15 +33,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeram7_256x34 fakeram7_256x32}
-foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+# The cell libraries go first, since the first sets the units (ps, fF).
 foreach vt {LVT SLVT RVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
     read_liberty $lib
   }
+}
+set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeram7_256x34 fakeram7_256x32}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_def $work/placed.def
 read_sdc constraints/func.sdc
@@ -270,10 +271,16 @@ foreach clock {clk_core clk_link clk_cmd clk_ring} {
     dict set domain [get_full_name $cell] $clock
   }
 }
+proc clock_of {inst} {
+  set name [plain_name $inst]
+  expr {[dict exists $::domain $name] ? [dict get $::domain $name] : "none"}
+}
 
 proc is_repeater {inst} { regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] }
+proc is_lockup {inst} { string match scan_lockup_* [plain_name $inst] }
 
-# The scan pins and ports that a net reaches through buffers and inverters
+# The scan pins and ports that a net reaches through buffers and inverters:
+# the SI of a scan flop, the D of a lockup latch or a scan_out port
 proc scan_sinks {net} {
   set found {}
   set nets [list $net]
@@ -286,7 +293,8 @@ proc scan_sinks {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst])} {
         lappend found $inst
       } elseif {[is_repeater $inst]} {
         foreach out [$inst getITerms] {
@@ -315,51 +323,180 @@ proc driving_register {iterm} {
   return ""
 }
 
+# A first synchronizer stage takes its D from the other side of clk_ring.
+proc first_stage {inst} {
+  set source [driving_register [$inst findITerm D]]
+  if {$source eq "" || ![dict exists $::domain $source]} { return 0 }
+  expr {([dict get $::domain $source] eq "clk_ring") != ([clock_of $inst] eq "clk_ring")}
+}
+
 set scan_flops 0
 set plain_flops 0
+set lockups {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} { incr scan_flops }
   if {[string match DFFHQN* $master]} { incr plain_flops }
+  if {[is_lockup $inst]} { lappend lockups [plain_name $inst] }
 }
 
+# Each chain: its flops, the lockup latch at each change of clock tree and no
+# other, a latch transparent while low on the clock net of the flop before
+# it, and no segment that ends on a first synchronizer stage.
+set plan [dict get $settings DSB_SCAN_CHAINS]
 set chained 0
+set lengths {}
+set latched {}
 set problems {}
 set summary {}
-for {set index 0} {$index < 8} {incr index} {
+for {set index 0} {$index < [llength $plan]} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend problems "scan_in\[$index\] missing or unconnected"
+    continue
+  }
   set sinks [scan_sinks [$bterm getNet]]
   set clocks {}
   set length 0
-  set last ""
+  set before ""
+  set latch ""
   while {[llength $sinks] == 1 && ![string match scan_out* [lindex $sinks 0]]} {
     set inst [lindex $sinks 0]
-    set name [plain_name $inst]
-    lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
-    set last $inst
+    if {[is_lockup $inst]} {
+      set name [plain_name $inst]
+      lappend latched $name
+      if {$before eq "" || $latch ne ""} {
+        lappend problems "$name in chain $index follows no flop"
+      } else {
+        if {![string match DLL* [[$inst getMaster] getName]]} {
+          lappend problems "$name is a [[$inst getMaster] getName], not a latch transparent while low"
+        }
+        if {[[$inst findITerm CLK] getNet] ne [[$before findITerm CLK] getNet]} {
+          lappend problems "$name is not clocked with [plain_name $before]"
+        }
+        if {[first_stage $before]} {
+          lappend problems "chain $index has the first synchronizer stage [plain_name $before] before $name"
+        }
+      }
+      set latch $name
+      set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+      continue
+    }
+    set clock [clock_of $inst]
+    if {$before ne ""} {
+      set crossing [expr {$clock ne [clock_of $before]}]
+      if {$crossing && $latch eq ""} {
+        lappend problems "chain $index passes from [clock_of $before] to $clock at [plain_name $inst] without a lockup latch"
+      } elseif {!$crossing && $latch ne ""} {
+        lappend problems "$latch in chain $index sits between two flops on $clock"
+      }
+    }
+    if {[lindex $clocks end] ne $clock} { lappend clocks $clock }
+    set before $inst
+    set latch ""
     incr length
     if {$length > 100000} break
     set sinks [scan_sinks [[$inst findITerm QN] getNet]]
   }
-  set clocks [lsort -unique $clocks]
-  set planned [lindex [dict get $settings DSB_SCAN_CHAINS] $index]
-  if {$clocks ne [list $planned]} { lappend problems "chain $index is on {$clocks}, planned $planned" }
-  if {$sinks ne [list "scan_out\[$index\]"]} {
-    lappend problems "chain $index ends at [plain_name $last] with [llength $sinks] scan loads"
+  if {[join $clocks +] ne [lindex $plan $index]} {
+    lappend problems "chain $index runs over [join $clocks +], planned [lindex $plan $index]"
   }
-  if {$last ne ""} {
-    set source [driving_register [$last findITerm D]]
-    if {$source ne "" && [dict exists $domain $source]} {
-      set crossing [expr {([dict get $domain $source] eq "clk_ring") != ([lindex $clocks 0] eq "clk_ring")}]
-      if {$crossing} { lappend problems "chain $index ends on the first synchronizer stage [plain_name $last]" }
+  if {$sinks ne [list "scan_out\[$index\]"]} {
+    lappend problems "chain $index ends after [expr {$before eq {} ? {its port} : [plain_name $before]}] with [llength $sinks] scan loads"
+  } elseif {$latch ne ""} {
+    lappend problems "chain $index ends on the lockup latch $latch"
+  } elseif {$before ne "" && [first_stage $before]} {
+    lappend problems "chain $index ends on the first synchronizer stage [plain_name $before]"
+  }
+
+  # the constraints time the ports on the clocks of the chain's ends
+  set planned [split [lindex $plan $index] +]
+  foreach {port direction clock} [list "scan_in\[$index\]" -from [lindex $planned 0] \
+      "scan_out\[$index\]" -to [lindex $planned end]] {
+    sta::redirect_string_begin
+    report_checks $direction [get_ports $port]
+    set text [sta::redirect_string_end]
+    if {![regexp {(?:Startpoint|Endpoint): \S+ \((?:input|output) port clocked by (\S+)\)} $text -> port_clock]} {
+      lappend problems "no timed path read at $port"
+    } elseif {$port_clock ne $clock} {
+      lappend problems "$port is timed on $port_clock, the end of its chain on $clock"
     }
   }
-  lappend summary "$index:[lindex $clocks 0]:$length"
+  lappend summary "$index:[join $clocks +]:$length"
+  lappend lengths $length
   incr chained $length
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend problems "lengths differ by more than one flop"
+}
+foreach name $lockups {
+  if {$name ni $latched} { lappend problems "$name is on no chain" }
 }
 if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan flops on chains" }
 if {$plain_flops != 0} { lappend problems "$plain_flops plain DFFHQN flops left" }
-check scan_chains [expr {[llength $problems] == 0}] "[join $summary { }]; [join $problems {, }]"
+check scan_chains [expr {[llength $problems] == 0}] \
+  "[join $summary { }]; [llength $latched] lockup latches; [join [lrange $problems 0 9] {, }]"
+
+# scan_en tree: only the designed buffers between the pin and the SE pins, and
+# the slow corner's slew and load limits met on the placement estimate
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set problems {}
+set buffers 0
+set depth 0
+set se_pins 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+set tree_nets {}
+while {[llength $nets]} {
+  set level_nets {}
+  foreach net $nets {
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_repeater $inst]} {
+        incr buffers
+        if {![string match scan_en_buf_* [plain_name $inst]]} {
+          lappend problems "[plain_name $inst] is no buffer of the designed tree"
+        }
+        lappend level_nets [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "SE" && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr se_pins }
+      } else {
+        lappend problems "scan_en reaches [plain_name $inst]/$pin"
+      }
+    }
+  }
+  set nets $level_nets
+  if {[llength $nets]} { incr depth }
+}
+if {$se_pins != $scan_flops} { lappend problems "scan_en reaches $se_pins of $scan_flops scan flops" }
+
+set worst_slew {0 1 -}
+set worst_load {0 1 -}
+foreach name $tree_nets {
+  sta::redirect_string_begin
+  report_check_types -net [get_nets $name] -max_slew -max_capacitance -verbose -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp {max slew\s+Pin (\S+) .\s+max slew\s+(\S+)\s+slew\s+(\S+)} $text -> pin limit value]} {
+    lappend problems "no slew check read on $name"
+    continue
+  }
+  if {$value > $limit} { lappend problems "$pin slew $value over $limit" }
+  if {$value / $limit > [lindex $worst_slew 0] / [lindex $worst_slew 1]} { set worst_slew [list $value $limit $pin] }
+
+  # an input port's net has no load limit
+  if {[regexp {max capacitance\s+Pin (\S+) .\s+max capacitance\s+(\S+)\s+capacitance\s+(\S+)} $text -> pin limit value]} {
+    if {$value > $limit} { lappend problems "$pin load $value over $limit" }
+    if {$value / $limit > [lindex $worst_load 0] / [lindex $worst_load 1]} { set worst_load [list $value $limit $pin] }
+  } elseif {$name ne "scan_en"} {
+    lappend problems "no load check read on $name"
+  }
+}
+check scan_enable [expr {[llength $problems] == 0 && $buffers > 0}] \
+  [format "%d buffers, up to %d from the pin to an SE pin; worst slew %s of %s ps at %s; worst load %s of %s fF at %s; %s" \
+    $buffers $depth {*}$worst_slew {*}$worst_load [join [lrange $problems 0 9] {, }]]
 
 # routing layers
 set top [dict get $settings MAX_ROUTING_LAYER]
