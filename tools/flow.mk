@@ -125,10 +125,11 @@ gds:
 # the whole sign-off on the final layout, best run in the background
 SIGNOFF_OUT ?= $(BUILD)/so-full
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff-run
 signoff-run:
-	signoff run signoff/dsb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/dsb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # equivalence of the placed netlist against the RTL
 .PHONY: eq
