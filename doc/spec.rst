@@ -989,33 +989,56 @@ the M8 pins has its own share of the drop, which adds to ours at the chip level.
 Clock tree
 ==========
 
-clk_core enters at mid-height on the east edge, and the tree is built from there with
-its wires on M5 and M6. The two divider gates sit right at the root, so clk_link and
-clk_cmd start one gate delay (about 35 ps) after clk_core and their trees are balanced to
-clk_core. The farthest registers, in the west corners, are about 308 + 128 = 436 um of
-Manhattan distance from the root.
+clk_core enters at mid-height on the east edge, and the tree builder lays the tree from
+there. The two divider gates stand beside the pin and are kept there as SLVT
+``ICGx5p33DC`` cells, so clk_link and clk_cmd start one gate delay after clk_core and
+their trees are balanced to it. Most registers sit behind a data clock gate, one for each
+512-bit register or table row, so each gate drives a subtree as wide as its register,
+up to 100 um. The wrappers instantiate RVT ``ICGx1`` gates, and the tree builder sizes
+them in LVT or SLVT, with buffers from ``BUFx4`` up. The SRAM clock pins are taken off
+the tree during the build and hung on a ``BUFx12f`` beside the leaf of their nearest
+register. clk_ring has its own small tree behind the test multiplexer, whose clk_core
+input is taken from the tree net that lands the ring registers on the mean clk_core
+arrival, so in shift the ring node is clocked with everything else. The farthest
+registers, in the west corners, are about 308 + 128 = 436 um of Manhattan distance from
+the root.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 40
 
    * - target
      - value
+     - run r25, routed, SS
    * - insertion delay, clk_core
      - 350 ps
+     - 376.3 ps (missed)
    * - insertion delay, clk_link and clk_cmd through the divider
      - 420 ps
+     - 369.8 and 324.9 ps
    * - skew within each clock
      - 80 ps
+     - 61.6 and 75.0 ps (clk_core setup and hold), 70.0 ps (clk_link hold)
    * - skew between clk_core, clk_link and clk_cmd on crossing paths
      - 80 ps
+     - 75.0 ps
 
 Because the divided trees are balanced to clk_core, a register on a crossing path sees
-the same arrival within the 80 ps limit, and the 420 ps target has room above the 350 ps
-of clk_core. Hold at coincident edges is repaired against the measured offset between
-the trees. The reorder macros' clock pins are taken off the macro tree and balanced with
-the flops around them, which is an estimate until the macros have more than a typical
-model. clk_ring has its own small tree in the east band, after the test multiplexer.
+the same arrival within the 80 ps limit. Hold at coincident edges is repaired against the
+measured offset between the trees. The reorder macros' clock pins are balanced with the
+flops around them, which is an estimate until the macros have more than a typical model.
+
+The clk_core insertion target is missed by about 26 ps. The latest registers are those of
+the crossbar entries between the reorder banks, behind their data clock gates. On
+estimated wires the tree reaches its registers between 296.5 and 331.5 ps, and the routed
+tree comes about 45 ps later, mostly in the leaf nets, half of whose wire the router puts
+on M2 to M4 (measured on run r14), where the resistance is two to four times that of M6
+and M7. We tried three structures (``runs/clock_structure.rst``): a trunk laid by script
+to regions of equal load was slower, since a ``BUFx24`` stage takes 26 to 28 ps at SS and
+the far regions needed nine of them; clock nets held to M4 to M7 crowded the global
+routes and came out at 385.5 ps; the sized gates above gave the figure in the table.
+Reaching 350 ps would need fewer gate levels in the data path of the clock, for example
+a gate for each half of a 512-bit register, which is an RTL change.
 
 
 Port budgets
@@ -1181,8 +1204,11 @@ RTL freeze
 The RTL is frozen at commit e27429a ("Select the ROB output queue entry explicitly"),
 the last commit that changes ``rtl/``. At freeze the slow-corner synthesis gives 119,228
 cells, 14 of them macros, with 51,477 flops and 45,375 um2 of area with the macros, at
-``WR_STAGE_DEPTH`` = 1. The core is fixed at 321.84 x 267.84 um (86,202 um2, 53.1%
-starting utilization, 1.202:1), which the floorplan derives from that netlist.
+``WR_STAGE_DEPTH`` = 1. The core was derived from that netlist and is now fixed at
+321.84 x 267.84 um (86,202 um2, 53.1% starting utilization, 1.202:1) inside a 2.16 um
+margin, so the die is 326.16 x 272.16 um (88,768 um2, 1.198:1). The flow reads these
+figures from ``flow/config.mk``, and the floorplan check holds the die to the area and
+aspect goals of the limits file.
 
 A later RTL change needs a reason from a sign-off report, a review finding or a failing
 test, named in its commit message, and moves the freeze commit and the figures above.

@@ -1,0 +1,126 @@
+Clock structure
+===============
+
+Runs r22 to r26 rebuild the clock trees of the frozen design on the placement
+of run r14 (the same netlist and placement, rebuilt byte for byte). On r14 the
+routed tree missed its targets at SS: 449.4 ps of clk_core insertion against
+350 ps, 435.8 ps through the divider against 420 ps, and 94.3 and 103.1 ps of
+clk_core skew and 83.0 ps of clk_link hold skew against 80 ps
+(``runs/clock_skew.rst``).
+
+Where the time went
+-------------------
+
+We timed the tree right after it was built, on r14's placement, and walked
+the latest paths back to the pin. Most registers sit behind the data clock
+gates, one gate per 512-bit register or table row, so a gate's subtree spans
+its whole register, up to 100 um of the core. The clock wrappers instantiate
+``ICGx1`` in RVT, and the flow's dont-use list (``ICG*``) kept the tree
+builder from sizing them, so each gate took 50 to 65 ps and its subtree three
+or four levels after it. One row gate of the reorder buffer was fed by a
+``BUFx2`` with a 129 ps slew::
+
+  u_rob.gen_group[80].seq[6]/CLK                     346.7 ps
+  u_rob.gen_group[80].u_row_gate.u_icg (ICGx6p67DC, RVT)   274.3 -> 338.2
+  clkbuf_leaf_6_... (BUFx2, slew 129.4 ps)           198.7 -> 271.1
+
+The divider gates are RVT ``ICGx1`` too, and the builder moved them away from
+the pin to balance their branches (r14 had the clk_link gate in the west
+channel at 132.7, 122.0 um).
+
+A scripted trunk
+----------------
+
+We first laid the top of the tree ourselves, as a script on the placed
+database: the sinks of clk_core and of clk_link were cut at their weighted
+median across the longer side, four and three times, into 16 and 8 regions
+of 1,537 to 2,761 registers each, with a ``BUFx24`` (SLVT) at the mean of
+each part, a buffer at every second level, repeaters every 150 um, and the
+trunk nets kept, on M6 and M7 with double width and spacing. The builder then
+built each region's subtree. Timed after the tree, on estimated wires:
+
+.. list-table:: Tree builds on r14's placement, estimated wires, SS
+   :header-rows: 1
+
+   * - trial
+     - structure
+     - insertion, min to max
+     - skew (builder's)
+   * - r14
+     - builder alone, as committed
+     - 349.7 to 386.6 ps
+     - 36.9 ps
+   * - trunk, binary
+     - buffer at every level, repeaters every 80 um
+     - 292.0 to 458.9 ps
+     - 166.9 ps
+   * - trunk
+     - buffer at every second level, repeaters every 150 um
+     - 266.1 to 423.5 ps
+     - 157.4 ps
+   * - trunk, regions only
+     - the builder given only the region nets and gate outputs
+     - up to 577.7 ps
+     - unbalanced
+   * - builder, gates sized
+     - clock gates in LVT and SLVT, no ``BUFx2``
+     - 299.3 to 339.6 ps
+     - 40.4 ps
+
+The trunk reached its region roots at 118 to 197 ps. A ``BUFx24`` stage
+takes 26 to 28 ps at SS with a light load and 38 to 45 ps with 110 to 150 um
+of wire, so nine stages to the far regions cost as much as the builder's
+whole top. With the trunk kept, the builder balances each region alone and
+still hangs the data gates high on its own root, so region latencies spread
+over 100 ps. We dropped the trunk and kept what the walk had shown.
+
+The structure
+-------------
+
+* The divider gates become ``ICGx5p33DC`` in SLVT beside the clk_core pin and
+  are kept there (``flow/scripts/cts_pre.tcl``), so clk_link and clk_cmd start
+  at the root.
+* The data clock gates are sized by the builder in LVT or SLVT: the stage's
+  dont-use list drops ``ICG*`` for the tree build alone. RVT stays barred.
+* The tree has no ``BUFx2``.
+* The ring clock mux takes clk_core from the tree net whose arrival, plus the
+  mux and the ring's own tree, lands the ring registers nearest the mean
+  clk_core register (``flow/scripts/ring_clock.tcl``). In shift the ring node
+  is then clocked with the rest of the chains.
+* Every clock net is held to M4 to M7 once the tree is built.
+* SRAM clock buffers and the early core reset flop stay as on r14.
+
+Results
+-------
+
+.. list-table:: Routed and extracted, ``make check-clock-tree``, func mode
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk_core insertion SS
+     - clk_link insertion SS
+     - clk_core skew SS, setup / hold
+     - clk_link hold skew SS
+     - hold buffers (tree, global route)
+   * - r14
+     - before
+     - 449.4 ps
+     - 435.8 ps
+     - 94.3 / 103.1 ps
+     - 83.0 ps
+     - about 27,000 and 11,000
+   * - r24
+     - gates sized, no ``BUFx2``, ring mux placed
+     - 373.4 ps
+     - 371.0 ps
+     - 62.0 / 76.7 ps
+     - 72.1 ps
+     -
+   * - r25
+     - r24 with port buffers
+     - 376.3 ps
+     - 369.8 ps
+     - 61.6 / 75.0 ps
+     - 70.0 ps
+     - 21,239 and 8,181
