@@ -124,3 +124,37 @@ Results
      - 61.6 / 75.0 ps
      - 70.0 ps
      - 21,239 and 8,181
+   * - r26
+     - r25 with every clock net held to M4 to M7
+     - 385.5 ps
+     - 395.5 ps
+     - 55.0 / 69.7 ps
+     - 80.9 ps
+     - 21,239 and 11,096
+
+The hold buffers of r14 were 23,301 after the tree and 10,661 after global
+routing, with a margin of 10 ps. Runs r24 and r25 came before the balanced
+scan chains, and r14's placement serves them all, so the tree alone moved
+these figures.
+
+r22 let the builder copy clock gates, but with ``ICG*`` still barred it
+copied and sized none (321.9 to 359.1 ps on estimated wires). r23 let clk_core
+through the ring mux in the flow's own constraints, so that the builder put
+the ring registers on the clk_core tree; it did (ring registers at 341 to
+346 ps on estimated wires), but the ring outputs, on clk_ring in the
+constraints, were then timed from clk_core registers and placement chased a
+-2,754 ps miss. We placed the mux by script after the tree instead (r24).
+
+r26 held every clock net to M4 to M7 after the tree, to keep the leaf wire off
+M2 and M3. Global routing then started its rerouting from 22,650 tracks over
+capacity against 9,075 on r25, the leaves took longer ways, and insertion and
+clk_link hold skew came out worse. It is not in the flow.
+
+What stays open
+---------------
+
+clk_core insertion at SS stays 26 ps over 350 ps on r25, after the trunk, the
+sized gates and the layer rule. The specification's clock tree section derives
+the figure and its cause. r24 to r26 timed only the clock tree and the
+router's own extraction; sign-off timing of the new tree comes with the
+closing whole run (``runs/signoff.rst``).

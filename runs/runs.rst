@@ -219,6 +219,51 @@ router's violations. Area is the standard-cell area that the flow reports
      -
      - 165,376 cells
      - scan chains
+   * - r22
+     - detailed route, stopped (clock gates may be copied; none was, with ICG* still barred)
+     - +1.5 ps (clock tree)
+     - 0
+     - +6.3 ps
+     -
+     -
+     -
+     - clock structure
+   * - r23
+     - detailed route, stopped (clk_core through the ring mux in the flow's constraints)
+     - -2,988.4 ps (clock tree)
+     - -707,084 ps
+     - +0.3 ps
+     -
+     -
+     -
+     - clock structure
+   * - r24
+     - final DEF (clock gates sized, no BUFx2, ring mux placed; 430 port buffers by a too strict rule)
+     - +6.8 ps (router's extraction)
+     - 0
+     - +5.1 ps
+     - 119 tracks
+     - 0
+     - 63.9%
+     - clock structure
+   * - r25
+     - final DEF and GDS (r24 with the port buffer rule fixed: 104)
+     - +30.3 ps (router's extraction)
+     - 0
+     - +5.5 ps
+     - 73 tracks
+     - 0
+     - 63.6%
+     - clock structure
+   * - r26
+     - final DEF (r25 with clock nets held to M4 to M7)
+     - +45.0 ps (router's extraction)
+     - 0
+     - +5.1 ps
+     - 129 tracks
+     - 0
+     - 63.9%
+     - clock structure
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -239,3 +284,9 @@ Runs r19 to r21 start from a synthesized netlist of the frozen RTL (119,228 cell
 4 threads and stop after the clock tree. r19 is the flow before the balanced chains, as a
 reference, and r21 that of the commit that adds the ``scan_en`` tree; r20 was a trial
 between them.
+
+Runs r22, r24, r25 and r26 reuse the placement of r14, rebuilt byte for byte with the
+flow of the clock structure commits, and redo the clock tree and the later stages on 8
+threads; r23 was synthesized and placed again under its changed constraints. Their
+overflow is what global routing left after its own rerouting; r26 started that rerouting
+from 22,650 tracks over capacity, r25 from 9,075.
