@@ -150,6 +150,54 @@ M2 and M3. Global routing then started its rerouting from 22,650 tracks over
 capacity against 9,075 on r25, the leaves took longer ways, and insertion and
 clk_link hold skew came out worse. It is not in the flow.
 
+The closing layout
+------------------
+
+r27 is the layout of ``make signoff`` at commit 50da6c4, with the balanced
+scan chains, lockup latches and ``scan_en`` tree of ``runs/scan_chains.rst``.
+Its placement differs from r14's, and so does its tree:
+
+.. list-table:: r27, routed and extracted, func mode, SS
+   :header-rows: 1
+
+   * - figure
+     - r25
+     - r27
+   * - clk_core insertion
+     - 376.3 ps
+     - 359.2 ps
+   * - clk_link insertion
+     - 369.8 ps
+     - 391.8 ps
+   * - clk_core skew, setup / hold
+     - 61.6 / 75.0 ps
+     - 68.1 / 68.0 ps
+   * - clk_link skew, setup / hold
+     - 59.8 / 70.0 ps
+     - 69.7 / 93.7 ps
+   * - hold buffers, tree and global route
+     - 21,239 and 8,181
+     - 23,823 and 21,316
+
+The late clk_link register is ``u_link3.g_out[0].hdr_q[52]`` at 391.8 ps,
+against 314.5 ps for ``u_link3.queue_issue_ptr[1]`` beside it. Its clock gate
+stands at 133.1, 121.5 um in the west channel, where the builder moved it,
+and its subtree runs up to 214, 173 and back down to 215, 89::
+
+  u_link3.g_out[0].hdr_q[52]/CLK                           391.8
+  clkbuf_leaf_12_u_link3__08480_ (BUFx4)   at 215.4, 88.6  336.1 -> 388.5
+  clkbuf_2_1__f_u_link3__08480_ (BUFx6f)   at 213.9, 173.3 265.8 -> 315.3
+  clkbuf_0_u_link3__08480_ (BUFx12f)       at 133.8, 121.2 175.6 -> 198.3
+  u_link3.g_out[0].u_gate.u_icg (ICGx4)    at 133.1, 121.5 153.2 -> 175.4
+
+The latest clk_core register is behind a crossbar entry gate moved to the
+same place. The builder gathers the data gates near the middle so that they
+clock early, and their subtrees then cross the core. A trial on r27's
+placement that put every data gate at the mean of its registers, sized
+``ICGx4DC`` in SLVT and kept, came out later on estimated wires (317.4 to
+355.1 ps against 291.0 to 327.7 ps), so it was not taken either. r27 also has
+2.5 times r25's hold buffers after global routing, which we have not traced.
+
 What stays open
 ---------------
 
