@@ -1,15 +1,10 @@
-# Hand-off views of the final layout at one corner
-# Run once for each corner, each in a tool run of its own: with several corners
-# loaded, a timing model takes the slow corner's delays into the fast view and
-# hides hold misses at the top.
-#   DSB_VIEW_CORNER  name of the corner, used in the file names
-#   DSB_VIEW_LIBS    that corner's Liberty files, macros last
-#   DSB_VIEW_SDC     functional constraints without set_driving_cell, so that
-#                    no port driver is counted into the model's arcs
-#   DSB_VIEWS        folder for the views
-#   DSB_VIEW_LAYOUT  the final database
-#   DSB_VIEW_SHAPES  1 in one of the runs: LEF and netlist as well
+# Hand-off views of the final layout, one corner and mode a run
+# With several corners loaded, a timing model takes the slow corner's delays
+# into the fast view and hides hold misses at the top, so every model gets a
+# session of its own. The SDC has no set_driving_cell, so that no port driver
+# is counted into the model's arcs.
 set corner $::env(DSB_VIEW_CORNER)
+set mode $::env(DSB_VIEW_MODE)
 set views $::env(DSB_VIEWS)
 file mkdir $views
 
@@ -18,21 +13,43 @@ foreach lib $::env(DSB_VIEW_LIBS) {
 }
 read_db $::env(DSB_VIEW_LAYOUT)
 
+# the layout tool's own timer settings, where the make include names a file
+if {[info exists ::env(DSB_VIEW_TIMER)]} {
+  source $::env(DSB_VIEW_TIMER)
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(DSB_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/dsb_$corner.spef
-# the timer sees the extracted wires only once they are read back
-read_spef $views/dsb_$corner.spef
-write_timing_model -library_name dsb_$corner $views/dsb_$corner.lib
+# Extraction has one process corner, so the functional run of each corner
+# extracts and the shift run reads that corner's file back. The timer sees the
+# extracted wires only once they are read back.
+set spef $views/dsb_$corner.spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
+write_timing_model -library_name dsb_${mode}_$corner $views/dsb_${mode}_$corner.lib
 
+# abstract and netlists
 if {$::env(DSB_VIEW_SHAPES)} {
   write_abstract_lef -bloat_occupied_layers $views/dsb.lef
-  write_verilog $views/dsb.v
+
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  utl::report "Views: [llength $physical] fill and tap cells left out of dsb.v"
+  write_verilog -remove_cells $physical $views/dsb.v
+  write_verilog -include_pwr_gnd $views/dsb_lvs.v
 }
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
-utl::report "Views: $corner written to $views"
+utl::report "Views: $mode at $corner written to $views"
