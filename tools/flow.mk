@@ -179,27 +179,3 @@ timing: $(DSB_WORK)/placed.def
 	cd $(DSB_WORK) && DSB_SDC=$(CURDIR)/constraints/func.sdc \
 	  $(LAYOUT_TOOL) -exit $(CURDIR)/flow/scripts/report_placed.tcl > placed_timing.txt 2>&1
 	grep -A5 '^clock ' $(DSB_WORK)/placed_timing.txt
-
-# Hand-off views of the final layout: LEF, netlist, and for each corner, in a
-# tool run of its own, SPEF and a Liberty timing model; both modes' constraints
-# and the pin order beside them.
-DSB_VIEWS ?= $(DSB_WORK)/views
-
-.PHONY: views
-views:
-	test -f $(ORFS_RESULTS)/6_final.odb || $(MAKE) final
-	rm -rf $(DSB_VIEWS)
-	mkdir -p $(DSB_VIEWS)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(DSB_VIEWS)/func_model.sdc
-	! grep -q set_driving_cell $(DSB_VIEWS)/func_model.sdc
-	cd $(DSB_WORK) && DSB_VIEW_CORNER=slow DSB_VIEW_LIBS="$(DSB_SLOW_LIBS)" DSB_VIEW_SHAPES=1 \
-	  DSB_VIEW_SDC=$(abspath $(DSB_VIEWS))/func_model.sdc DSB_VIEWS=$(abspath $(DSB_VIEWS)) \
-	  DSB_VIEW_LAYOUT=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(LAYOUT_TOOL) -threads $(DSB_THREADS) -exit $(CURDIR)/flow/scripts/write_views.tcl > $(abspath $(DSB_VIEWS))/slow.log 2>&1
-	cd $(DSB_WORK) && DSB_VIEW_CORNER=fast DSB_VIEW_LIBS="$(DSB_FAST_LIBS)" DSB_VIEW_SHAPES=0 \
-	  DSB_VIEW_SDC=$(abspath $(DSB_VIEWS))/func_model.sdc DSB_VIEWS=$(abspath $(DSB_VIEWS)) \
-	  DSB_VIEW_LAYOUT=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(LAYOUT_TOOL) -threads $(DSB_THREADS) -exit $(CURDIR)/flow/scripts/write_views.tcl > $(abspath $(DSB_VIEWS))/fast.log 2>&1
-	cp constraints/func.sdc constraints/shift.sdc $(DSB_PIN_ORDER) $(DSB_VIEWS)/
-	for f in dsb.lef dsb.v dsb_slow.lib dsb_fast.lib dsb_slow.spef dsb_fast.spef; do \
-	  test -s $(DSB_VIEWS)/$$f || { echo "views: $$f missing"; exit 1; }; done
