@@ -40,11 +40,12 @@ ci:
 	$(MAKE) check-vt
 
 include tools/flow.mk
+include tools/handoff.mk
 include tools/checks.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
-# Every result from the sources to GDS and the hand-off views, then the whole
+# Every result from the sources to GDS and the hand-off package, then the whole
 # sign-off and the project's own checks on the final layout. Each verdict goes
 # to $(BUILD)/verdicts.txt; the target fails if any of them does. Outside CI:
 # about four hours on 8 threads.
@@ -53,24 +54,12 @@ SIGNOFF_CHECKS := signoff-run check-floorplan check-scan check-reset-x check-clo
 .PHONY: signoff
 signoff:
 	$(MAKE) gds DSB_THREADS=8
-	$(MAKE) views
+	$(MAKE) handoff
 	rm -f $(BUILD)/verdicts.txt
 	failed=0; for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  echo "$$check: $$verdict ($(BUILD)/$$check.log)" | tee -a $(BUILD)/verdicts.txt; \
 	done; exit $$failed
 
-# Hand-off package: LEF, netlist and both corners' Liberty of the final layout,
-# compressed, without the writer's banner line. SPEF and the constraints stay
-# in the views folder and in constraints/.
-HANDOFF_FILES := dsb.lef dsb.v dsb_slow.lib dsb_fast.lib
-
-.PHONY: handoff
-handoff:
-	test -s $(DSB_VIEWS)/dsb_fast.lib || $(MAKE) views
-	mkdir -p handoff
-	for f in $(HANDOFF_FILES); do \
-	  sed '1{/generated-by/d}' $(DSB_VIEWS)/$$f | gzip -9 -n > handoff/$$f.gz || exit 1; done
-
 clean:
-	rm -rf $(BUILD)/dsb $(BUILD)/signoff-bench $(BUILD)/signoff-mutants
+	rm -rf $(BUILD)/dsb $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(DSB_HANDOFF) $(HANDOFF_WORK)
