@@ -49,7 +49,8 @@ include model/murphi/model.mk
 # sign-off and the project's own checks on the final layout. Each verdict goes
 # to $(BUILD)/verdicts.txt; the target fails if any of them does. Outside CI:
 # about four hours on 8 threads.
-SIGNOFF_CHECKS := signoff-run check-floorplan check-scan check-reset-x check-clocks check-vt check-clock-tree
+SIGNOFF_CHECKS := signoff-run check-floorplan check-scan check-reset-x check-clocks check-vt check-clock-tree \
+  check-model check-model-fault
 
 .PHONY: signoff
 signoff:
