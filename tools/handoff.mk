@@ -71,6 +71,6 @@ handoff:
 	$(foreach mode,$(VIEW_MODES),$(call top_sdc,$(mode)))
 	$(MAKE) check-handoff-sdc
 	python3 scripts/check_lef.py $(DSB_HANDOFF)/dsb.lef $(DSB_PIN_ORDER) $(DSB_WORK)/final.def
-	python3 scripts/manifest.py --run $(DSB_RUN) --commit "$(HANDOFF_COMMIT)" --expect $(HANDOFF_FILES) \
-	  $(DSB_HANDOFF) > $(HANDOFF_WORK)/manifest.txt
+	python3 scripts/manifest.py --run $(DSB_RUN) --commit "$(HANDOFF_COMMIT)" $(DSB_HANDOFF) \
+	  --expect $(HANDOFF_FILES) > $(HANDOFF_WORK)/manifest.txt
 	mv $(HANDOFF_WORK)/manifest.txt $(DSB_HANDOFF)/manifest.txt
