@@ -7,175 +7,604 @@ the socket-0 host controllers (links 0 and 1) on the north edge and the socket-1
 controllers (links 2 and 3) on the south edge at clk_link, and the queue managers on the
 east edge at clk_cmd. The east edge also takes the clocks, the resets, the ring and the
 test ports, and gives the two phase outputs. Ports, formats and registers are specified
-in *DSB interface*, and this note covers what the chip has to provide around them.
+in *DSB interface*, and how the block is built in *DSB specification*. These notes cover
+what the chip has to provide around the block and what the hand-off package holds.
+
+Figures from the layout name the run that made them. Layout run r14 (flow of commit
+4e5faa9, RTL frozen at e27429a) is the routed layout of these notes. It is not signed
+off, and the README lists what is still open.
 
 
 Clocks
 ======
 
 ``clk_core`` comes from the NIC PLL at 1,062.5 MHz and enters at mid-height on the east
-edge. The block's own tree has an insertion delay target of 350 ps for clk_core and
-420 ps for the divided clocks, and the port budgets count from the mean clock arrival at
-the block's port registers. The chip's clock to the transport engines, controllers and
-queue managers is balanced against that arrival.
+edge. ``clk_ring`` (200 MHz) is asynchronous to it and enters on the same edge, 20 um
+further south. clk_link (531.25 MHz) and clk_cmd (265.625 MHz) are made inside the block
+by two clock gates at the clk_core root and are not outputs.
 
-clk_link (531.25 MHz) and clk_cmd (265.625 MHz) are made inside the block by clock gates
-at the clk_core root and are not outputs. The link and command ports are timed against
-them, and their partners get the phase instead, as described below. ``clk_ring``
-(200 MHz) is asynchronous to clk_core and also enters on the east edge.
+The timing models carry the block's clock tree as the latency from each clock pin to the
+registers, which the chip balances its partners' clocks against. The table gives it as
+the models do for an ideal transition at the pin, earliest and latest over all
+registers.
 
-The outside share of each port's clock period is shown below, counted the same way.
-
-.. list-table::
+.. list-table:: clock latency in the functional models, layout run r14 (ps)
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 16 14 14 14 14 14 14
 
-   * - ports
-     - clock
-     - outside delay
-     - note
-   * - ``trn_*``
-     - clk_core
-     - 612 ps (65%)
-     - the route crosses the packet buffer
-   * - ``lnk0_*``, ``lnk1_*``, ``lnk2_*``, ``lnk3_*``
-     - clk_link
-     - 847 ps (45%)
-     - launched and sampled at clk_link edges only
-   * - ``cmd_*``
-     - clk_cmd
-     - 1,506 ps (40%)
-     - launched and sampled at clk_cmd edges only
-   * - ``ring_*``
-     - clk_ring
-     - 2,500 ps
-     -
-
-The phase outputs, the scan ports and the resets carry none of these prefixes. The phase
-outputs come straight from flops on clk_core.
-
+   * - pin
+     - SS early
+     - SS late
+     - TT early
+     - TT late
+     - FF early
+     - FF late
+   * - ``clk_core``
+     - 303.9
+     - 414.5
+     - 241.7
+     - 335.9
+     - 204.6
+     - 295.4
+   * - ``clk_ring``
+     - 66.7
+     - 74.5
+     - 51.9
+     - 57.8
+     - 43.8
+     - 49.0
 
 Phase outputs
-=============
+-------------
 
 ``phase_link`` is high in each clk_core cycle that ends with a clk_link rise, and
-``phase_cmd`` in each cycle that ends with a clk_cmd rise. A controller clocked by
-clk_core uses ``phase_link`` as its clock enable, or as the enable of a clock gate that
-makes its own clk_link. It launches its inputs to the block and samples the block's
-outputs only at the clk_core edges that end a cycle with ``phase_link`` high. A queue
-manager does the same with ``phase_cmd``.
+``phase_cmd`` in each cycle that ends with a clk_cmd rise. Both come straight from flops
+on clk_core. A host controller clocked by clk_core uses ``phase_link`` as its clock
+enable, or as the enable of a clock gate that makes its own clk_link. It launches its
+inputs to the block and samples the block's outputs only at the clk_core edges that end
+a cycle with ``phase_link`` high. A queue manager does the same with ``phase_cmd``.
 
 In reset both outputs stay high and the block's divided clocks pass every clk_core pulse,
 so a partner that follows them stays in step with the block through the reset and after
 it. The partners must not count cycles from ``rst_n`` instead, because the block
 synchronizes ``rst_n`` and the release may land on either of two clk_core edges.
 
+The timing models relate every link and command port to ``clk_core``, since the divided
+clocks exist only inside. A transfer on a link port is still launched and captured only
+at clk_link edges, two clk_core cycles apart, and one on the command port at clk_cmd
+edges, four cycles apart. Where the block is read as its model, and wherever a partner
+uses a phase output as a clock enable, the chip's constraints therefore give the paths
+between the partner and these ports a setup multiplier of 2 (links) or 4 (commands) and
+a hold multiplier of one less, counted in clk_core cycles. Without them the chip times
+these ports against a single clk_core cycle, which leaves half the link budget unused.
+
 
 Resets
 ======
 
-``rst_n`` is active low and may be asserted and released asynchronously. It must stay low
-for at least 8 clk_core cycles with clk_core running. The block's ports close as soon as
-it falls, and they open again 34 to 38 clk_core cycles after it rises, all on one edge.
-The host controllers' application interfaces and the queue managers are reset by the same
-``rst_n``.
+Both resets are active low and may be asserted and released asynchronously. The block
+synchronizes them inside, so the chip only has to keep them free of glitches.
 
-``rst_ring_n`` resets the ring node alone. It is active low, may be asserted and released
-asynchronously, and must stay low for at least 4 clk_ring cycles with clk_ring running.
-Neither reset needs the other.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
 
-``test_mode`` changes only while ``rst_n`` is low.
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_n``
+     - 8 clk_core cycles with clk_core running
+     - resets the clk_core, clk_link and clk_cmd domains. Every FIFO, queue, staging
+       buffer, ROB table, tag bitmap, counter and configuration register is cleared, and
+       commands, data and completions in flight are lost. The ring node goes on and
+       carries out a ring access that arrives meanwhile after the release.
+   * - ``rst_ring_n``
+     - 4 clk_ring cycles with clk_ring running
+     - resets the ring node alone. Messages in the node are lost, commands, data and
+       completions go on, and the registers keep their values.
+
+The ports close as soon as ``rst_n`` falls, before any clock edge, and open again on one
+clk_core edge 34 to 38 edges after it rises (the 35th or 36th in this design). From the
+next cycle ``phase_link`` reads 0, 1, 0, 1 and ``phase_cmd`` 0, 0, 0, 1. The ring node
+leaves reset 2 clk_ring edges after ``rst_ring_n`` rises. Neither reset needs the other.
+The host controllers' application interfaces and the queue managers take the same
+``rst_n``. *DSB interface*, section Resets, gives the first cycle after each reset and
+what happens to a ring access in flight.
+
+The resets have no arcs in the timing models. A model can only tie a pin to a clock
+pin, which would credit the block's clock latency to an asynchronous input, so
+``constraints/func_views.sdc`` leaves them out. Inside the block they reach only the
+clears of the reset synchronizers, within one clk_core cycle, which the block's own
+sign-off checks.
 
 
-Partner duties
-==============
+Port budgets
+============
 
-Host controllers:
+The block's sign-off times each port with the outside delay below, counted from the mean
+clock arrival at the block's port registers, so that the insertion delay does not enter.
+The block keeps the rest of the period less the setup uncertainty (3% of the period).
+Minimum input and output delays are 0, so every input register holds its data for its
+hold time plus 8 ps from its pin by the block's own means.
 
-- Follow ``phase_link`` as above, and keep valid and data stable until the transfer.
-- Return the beats of one tag in address order with ``cpl_last`` on the final one, and
-  send nothing more for a tag after the beat that closed it, whether by ``cpl_last`` or
-  by ``cpl_err``. An error beat closes its tag at once. A stray later beat is dropped and
-  counted as unknown while the tag is free, but once the tag has gone to a new request it
-  lands in that request's group and corrupts its data.
-- Discard completions of requests accepted before an ``rst_n`` assertion, or hold
-  ``req_ready`` low until they have drained. After the reset their tags are free and may
-  soon belong to new requests.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 20 30
 
-Queue managers:
+   * - ports
+     - edge
+     - clock
+     - outside delay
+     - note
+   * - ``trn_*``
+     - west
+     - clk_core
+     - 612 ps (65%)
+     - the route crosses the packet buffer
+   * - ``lnk0_*``, ``lnk1_*``
+     - north
+     - clk_link
+     - 847 ps (45%)
+     - launched and sampled at clk_link edges only
+   * - ``lnk2_*``, ``lnk3_*``
+     - south
+     - clk_link
+     - 847 ps (45%)
+     - as north
+   * - ``cmd_*``
+     - east
+     - clk_cmd
+     - 1,506 ps (40%)
+     - launched and sampled at clk_cmd edges only
+   * - ``ring_*``
+     - east
+     - clk_ring
+     - 2,500 ps
+     -
+   * - ``phase_link``, ``phase_cmd``
+     - east
+     - clk_core
+     - 471 ps (50%)
+     - the controllers align to them from across the chip
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - east
+     - clock of the chain
+     - 25% of its period
+     - functional mode, half the tester's cycle in shift
+   * - ``test_mode``, ``scan_en``
+     - east
+     - clk_core
+     - 235 ps (25%)
+     - held at 0 in functional mode
 
-- Follow ``phase_cmd`` and send commands that keep the rules of *DSB interface*, section
-  Commands (no reserved bit set, address and length multiples of 64 bytes, a length
-  other than 0, no wrap past 2^64). Other commands are dropped and counted.
-- Issue reads ahead of writes where the read rate matters. Commands are handled in order,
-  so a write whose data have not yet arrived on ``trn_wr`` holds the reads behind it on
-  its link.
+The chip times its side with the timing models, which give each port's own setup, hold
+and clock-to-output from the clock pin. The budgets stay what the chip plans for. Each
+port is signed off with a BUFx4 driving it and 4 fF on each output, and the models were
+written without driving cells, so the chip's own driver and wire come on top of them.
 
-Transport engines:
 
-- Send write data in the order of the accepted write commands, one beat per 64 bytes,
-  with tlast on each command's last beat, and send none for a command of length 0.
-- Accept read chunks of different flows interleaved, told apart by ``trn_rd_tid``, with
-  ``trn_rd_tlast`` ending each command and ``trn_rd_tuser`` marking error chunks.
+Pins
+====
 
-Ring:
+The pin order places every port on the edge that faces its partner, each stream kept
+together. West and east run from north to south, and north and south from west to east.
+Pins on the west and east edges are on M4 and pins on the north and south edges on M5.
 
-- The node number is the parameter ``NODE_ID``, 3 by default. The node carries out one
-  register access at a time, and a request that finds it busy gets BUSY and must be sent
-  again.
+.. list-table:: pin order, layout run r14
+   :header-rows: 1
+   :widths: 12 60 14 14
+
+   * - edge
+     - groups in order
+     - pins
+     - layer
+   * - west
+     - ``trn_rd``, ``trn_wr``
+     - 1,039
+     - M4
+   * - north
+     - ``lnk0_req``, ``lnk0_cpl``, ``lnk1_req``, ``lnk1_cpl``
+     - 2,210
+     - M5
+   * - south
+     - ``lnk2_req``, ``lnk2_cpl``, ``lnk3_req``, ``lnk3_cpl``
+     - 2,210
+     - M5
+   * - east
+     - ``cmd``, then ``clk_core``, ``rst_n``, ``phase_link``, ``phase_cmd``, then
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then ``clk_ring``,
+       ``rst_ring_n``, then ``ring``
+     - 284
+     - M4
+
+``scripts/pin_order.py`` writes ``flow/pin_order.txt`` from the port list of
+``rtl/dsb.sv``, one line a pin with its edge and group. The floorplan places the pins
+from it, and ``make handoff`` checks the LEF against it (edge, layer and order of every
+pin). The north and south edges are the full ones, with 1,105 pins for each link on half
+an edge, about one pin every three M5 tracks.
+
+
+Supplies and IR drop
+====================
+
+VDD and VSS leave the block as horizontal M8 straps, 1.6 um wide on a 21.6 um pitch,
+which are its supply pins (14 of each in r14's LEF). The chip's grid drops onto them from
+M9. Inside, the cells' rails on M1 and M2 are strapped on M5 to M7, and the SRAMs' M4
+supply pins are reached by M5 straps over each macro.
+
+The static IR limit is 3% of 0.63 V per rail, 18.9 mV, for the chip as a whole. The
+block's sign-off judges its own drop with the feed points at the M8 pins. Since the
+drop in the chip's grid above them adds to it, the chip keeps what the block leaves.
+
+.. list-table:: static IR drop, layout run r14, bench workload (107.0 mW)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - inside the block
+     - share of the 3% limit
+     - left for the chip's grid
+   * - VDD
+     - 2.18% (13.7 mV)
+     - 73%
+     - 0.82% (5.2 mV)
+   * - VSS
+     - 0.99% (6.2 mV)
+     - 33%
+     - 2.01% (12.7 mV)
+
+The SRAMs draw 4 mW for each 256x256 macro and 0.5 mW for each other one in the IR run,
+35 mW in all, most of it in the eight reorder macros in the middle.
+
+
+Routing layers and keep-outs
+============================
+
+Signals inside the block use M2 to M7 (M1 within the cells), with the clock trunks on M5
+and M6, and its supply grid reaches M8. The LEF obstructs M1 to M8 over the whole
+outline apart from the pins, so the chip routes over the block on M9 only and places
+nothing inside the outline (326.16 x 272.16 um in r14, a core of 321.84 x 267.84 um).
+
+The chip reaches the pins from outside the outline, on M4 at the west and east edges
+and on M5 at the north and south edges. It keeps those layers free of its own blockages
+in front of the edges, since the pins stand one to three tracks apart there. The port
+budgets assume that the partners' port registers sit near the edge that faces them.
 
 
 Test mode and scan
 ==================
 
-Scan uses one test clock, clk_scan, at 100 MHz on the ``clk_core`` pin. With
+Scan shift uses one test clock, clk_scan, at 100 MHz on the ``clk_core`` pin. With
 ``test_mode`` at 1 both divider gates pass every pulse and the ring clock multiplexer
-selects clk_core, and ``scan_en`` opens every data clock gate. Eight chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location in layout within each clock
-domain. In the trial placement the longest two have about 9,370 flops each. The reset
-synchronizers are not on the chains. Only shift is constrained, as the ``shift`` mode. A
-reset with ``test_mode`` back at 0 must follow scan, so that the block starts again from
-a known divider phase.
+selects clk_core, so every register shifts on clk_scan. ``scan_en`` at 1 opens every
+data clock gate and selects each flop's scan input. Only shift is constrained, as the
+``shift`` mode.
+
+The rules for the chip are as follows.
+
+- ``test_mode`` changes only while ``rst_n`` is low.
+- ``scan_en`` is high for the whole shift, and ``clk_scan`` runs at 100 MHz at most.
+- After scan, both ``rst_n`` and ``rst_ring_n`` are asserted for their minimum lengths
+  with ``test_mode`` back at 0, because a shift loads every register, the divider
+  included. The release then restores the divider phase.
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location in layout,
+each within one clock domain of the functional mode. No chain crosses a domain, so there
+is no lockup latch. The reset synchronizers are not on the chains. ASAP7's scan flop has
+only an inverted output, so some chains invert from input to output. The lengths below
+are those of layout run r14 (counted by ``scripts/scan_chains.py`` on its netlist), and a
+layout stitched again brings its own.
+
+.. list-table:: scan chains, layout run r14
+   :header-rows: 1
+   :widths: 12 26 20 42
+
+   * - chain
+     - functional clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - clk_cmd
+     - 645
+     - inverted
+   * - 1 to 3
+     - clk_core
+     - 7,980 each
+     - true
+   * - 4
+     - clk_core
+     - 7,981
+     - inverted
+   * - 5
+     - clk_link
+     - 9,368
+     - true
+   * - 6
+     - clk_link
+     - 9,369
+     - inverted
+   * - 7
+     - clk_ring
+     - 160
+     - true
+
+A load of the longest chain takes 9,369 cycles, 93.7 us at 100 MHz. In shift mode the
+scan ports are timed with half the tester's cycle outside, and the other inputs, which
+shift does not capture, with the same delay. The ring inputs are asynchronous in shift
+and have no arcs in the shift models.
 
 
-Hand-off views
-==============
+SRAMs
+=====
 
-The Makefile builds these views from the final layout.
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - memory
+     - macro
+     - count
+     - timing view
+   * - reorder data
+     - fakeram7_256x256
+     - 8
+     - typical only (0.7 V, 25 C)
+   * - read tags
+     - fakeram7_64x28
+     - 4
+     - typical only
+   * - flow state
+     - fakeram7_256x34
+     - 1
+     - typical only
+   * - tenant affinity
+     - fakeram7_256x32
+     - 1
+     - typical only
+
+The macros' Liberty gives 218 ps from clock to read data and 50 ps of setup and hold on
+every input, the same view at every corner. The block's constraints derate the macros by
+10% instead of 5%. Every figure that runs through a macro is an estimate: the block's
+paths into and out of them, the completion latency steps through the banks (*DSB
+specification*, section Completion latency), and the power and IR figures, which use
+the SRAM currents above. No port's timing runs through a macro, so the figures of the
+timing models and of the model check below are not estimates, and the check marks a
+port group with ``*`` should a path to or from a macro ever reach a port.
+
+
+Hand-off package
+================
+
+``make handoff`` builds the package from the final layout of the flow's build folder
+(``DSB_WORK``, by default ``build/dsb``) into ``DSB_HANDOFF`` (by default
+``build/handoff``), in one command. It runs ``make views`` first, which writes the LEF,
+the netlists, the SPEF and the timing models in one layout-tool session for each corner
+and mode, each with only that corner's libraries loaded. Nothing of the package is
+committed. For run r14 the command was::
+
+  make handoff DSB_WORK=build/r14
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the block's layout, standard cells and macros merged
-   * - netlist
-     - the routed Verilog netlist with scan chains stitched
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - LEF
-     - the abstract with pins, supply pins and obstructions
-   * - Liberty
-     - the timing model of the block at the slow and fast corners
-   * - SPEF
-     - parasitics of the routed block
-   * - pin order
-     - the order of the pins on each edge, as the floorplan places them
+   * - ``dsb.gds``
+     - the final layout merged with the cells' and macros' layouts (the flow's
+       ``final.gds``)
+   * - ``dsb.lef``
+     - abstract: outline, signal pins on their edges in the pin order, VDD and VSS on
+       M8, obstructions on every layer up to M8
+   * - ``dsb_func_ss.lib``, ``dsb_func_tt.lib``, ``dsb_func_ff.lib``
+     - timing models of the functional mode, with ``test_mode`` and ``scan_en`` held at
+       0, at SS (0.63 V, 100 C), TT and FF
+   * - ``dsb_shift_ss.lib``, ``dsb_shift_tt.lib``, ``dsb_shift_ff.lib``
+     - timing models of the shift mode on clk_scan
+   * - ``dsb.v``
+     - netlist for timing, without fill and tap cells
+   * - ``dsb_lvs.v``
+     - netlist for LVS, with fill and tap cells and the supply connections
+   * - ``dsb_ss.spef``, ``dsb_tt.spef``, ``dsb_ff.spef``
+     - extracted wires of the final layout at each corner (about 390 MB each)
+   * - ``dsb_func.sdc``, ``dsb_shift.sdc``
+     - constraints of each mode for the chip
+   * - ``pin_order.txt``
+     - the pin order
+   * - ``manifest.txt``
+     - each file with its size and SHA-256, the commit of the scripts and the layout run
 
-The pin order places ``trn_*`` on the west edge, ``lnk0_*`` and ``lnk1_*`` on the west
-and east halves of the north edge, ``lnk2_*`` and ``lnk3_*`` the same way on the south
-edge, and the command, ring, clock, reset, test and phase pins on the east edge with the
-clock pins at mid-height. Pins on the west and east edges are on M4, and those on the
-north and south edges on M5.
+The manifest names the layout run by ``DSB_RUN``, which defaults to the name of the build
+folder (``r14`` above), and the commit by its hash, with a ``+`` after it when the work
+tree had changes. ``make handoff`` fails when a view is missing or empty, when the LEF
+disagrees with the pin order or the die, or when the constraints do not read as below.
+
+Timing models
+-------------
+
+Each model is written from its mode's constraints less ``set_driving_cell``, which would
+count a port driver into every arc, and with ``constraints/func_views.sdc`` or
+``constraints/shift_views.sdc`` after them, which leave out the asynchronous inputs. A
+model's setup and hold figures already hold the block's 5% on-chip variation, and its
+clock-to-output delays are nominal, so the chip's own cell derate applies to them (the
+hand-off constraints carry the block's 5%). No clock uncertainty is inside a model. The
+models are written with the layout tool timing the inputs of a gate one by one, as
+sign-off does, since together they gave up to 12.5 ps more hold at ``ring_in_data[61]``.
+
+Constraints for the chip
+------------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` cannot be read by a chip as they
+are. They name the block's ports with ``get_ports``, count the port budgets from the
+block's own registers through sign-off's helper, and set drivers and loads on the ports.
+``make handoff`` therefore has the timer read each mode's constraints on the block's
+netlist and write them out with every object named, and ``scripts/top_sdc.py`` turns
+that into ``dsb_func.sdc`` and ``dsb_shift.sdc``. They define the clocks at the block's
+pins (``clk_core``, ``clk_ring``, and clk_scan on ``clk_core``), the generated clocks
+inside, the clock uncertainty, the derates, the case analysis of the test pins and the
+block's exceptions, and leave out the budgets, drivers and loads, which the chip sets
+for its own side.
+
+The chip sets ``dsb_instance`` to the block's instance before reading them::
+
+  set dsb_instance u_nic/u_dsb
+  read_sdc dsb_func.sdc
+
+With the block's netlist linked, all of it applies. With the block read as its timing
+model, only the clocks at the pins, the uncertainty, the derates and the case analysis
+apply, and the rest is inside the model. ``make handoff`` reads both files on the block
+alone, on its netlist under a top and on its model under a top, and fails on any message
+or a clock that is missing or outside the instance. A chip that drives ``clk_core`` from
+its own clock renames the block's clock or replaces its ``create_clock`` with its own.
+
+Model check
+-----------
+
+``make check-model``, which ``make signoff`` runs, compares every timing model of SS and
+FF with static timing of the routed block in the same timer that sign-off uses. The flat
+side reads the timing netlist and the corner's SPEF with the constraints that the model
+was written from. The model side reads the model under a top with ``dsb_MODE.sdc``. Both
+sides put an input or output delay of 0 on each data port, on the root clock of the
+registers it reaches, and no uncertainty, and compare setup and hold of every input and
+the latest and earliest clock to output of every output. They do so with the ideal
+transition and 4 fF, the budgets' load, and again with 40 ps at the inputs and 20 fF on
+the outputs. The clock pins stay at an ideal transition, because the timer leaves the
+clock pin's transition out of a generated clock's latency (clk_link reads 89.0 to
+105.4 ps at its gate output both at 0 and at 80 ps), while the models carry it.
+
+A model error may take a quarter of the uncertainty that covers the check its figure
+feeds. That makes the tolerance 7 ps for setup and the latest clock to output (a quarter
+of clk_core's 28.2 ps) and 2 ps for hold and the earliest clock to output (a quarter of
+the 8 ps hold uncertainty). The check fails on a larger difference, on a port that one
+side has and the other lacks, on a port with an arc that it should not have (the resets,
+``test_mode``, ``scan_en``, and the ring inputs in shift), and on an unreadable line or a
+missing file. It marks a port group with ``*`` where a port's path starts or ends at an
+SRAM, since its figures would then be estimates.
+
+On r14 every model passes. The table gives the largest difference, model minus flat, over
+both conditions for each port group of the functional models, in ps.
+
+.. list-table:: model check of the functional models, layout run r14 (ps)
+   :header-rows: 1
+   :widths: 32 10 15 15 14 14
+
+   * - port group
+     - ports
+     - SS setup or latest
+     - SS hold or earliest
+     - FF setup or latest
+     - FF hold or earliest
+   * - transport inputs, west
+     - 515
+     - -0.11
+     - +0.19
+     - -0.07
+     - +0.05
+   * - transport outputs, west
+     - 524
+     - +1.14
+     - -0.68
+     - +0.75
+     - -0.37
+   * - link 0 and 1 inputs, north
+     - 1,044
+     - +0.26
+     - +0.20
+     - -0.12
+     - +0.15
+   * - link 0 and 1 outputs, north
+     - 1,166
+     - +2.24
+     - -0.96
+     - +1.25
+     - -0.44
+   * - link 2 and 3 inputs, south
+     - 1,044
+     - -0.23
+     - +0.25
+     - -0.17
+     - +0.15
+   * - link 2 and 3 outputs, south
+     - 1,166
+     - +1.91
+     - -0.70
+     - +1.36
+     - -0.43
+   * - command inputs, east
+     - 129
+     - -0.05
+     - +0.07
+     - -1.13
+     - +0.05
+   * - command output, east
+     - 1
+     - +0.87
+     - -0.15
+     - +0.40
+     - -0.07
+   * - ring inputs, east
+     - 65
+     - +0.73
+     - -0.81
+     - +0.30
+     - -0.28
+   * - ring outputs, east
+     - 65
+     - -0.89
+     - -0.51
+     - -0.38
+     - -0.27
+   * - phase outputs, east
+     - 2
+     - +0.73
+     - -0.15
+     - +0.38
+     - -0.16
+   * - scan inputs, east
+     - 8
+     - +0.29
+     - -0.78
+     - +0.13
+     - -0.28
+   * - scan outputs, east
+     - 8
+     - +1.28
+     - -0.90
+     - +0.62
+     - -0.50
+
+The resets, ``test_mode`` and ``scan_en`` have no arc in either. The shift models agree
+as closely, within 2.24 ps on the setup side and 0.96 ps on the hold side at SS, with the
+scan ports within 1.27 and 0.51 ps. No group touches an SRAM, so none of these figures
+is an estimate. The largest setup-side difference, +2.24 ps at ``lnk1_req_data[480]``
+with 20 fF, is the model's table between its load points. It is pessimistic, and it is
+the one figure over 2 ps.
+
+The check was seen to fail on a wrong model. ``make check-model-fault`` copies the SS
+functional model with the hold of ``lnk2_cpl_valid`` raised by 3 ps and runs the model
+side on it against the same flat figures. The check read +3.00 ps at both conditions
+(273.85 ps against 270.85 ps flat with 4 fF) and ended in ``MODEL CHECK FAIL: 2 misses``,
+and the target passes only when exactly these two misses appear.
 
 
-Supply and routing over the block
-=================================
+Known limits
+============
 
-VDD and VSS leave the block as horizontal M8 straps, which are its supply pins, and the
-chip's grid drops onto them. The block's static IR limit of 3% per rail is judged with
-the feed points at these pins. The drop in the chip's grid above them is the chip's share
-and adds to the block's. Signals inside the block use M1 to M7 and its supply grid
-reaches M8, so the chip routes over the block on M9 only.
+- A write command of several chunks goes out on one link, at no more than one link's
+  34.0 GB/s. The 68.0 GB/s write rate needs commands of at most ``WR_STAGE_DEPTH`` chunks
+  spread over the links, and 4 KB writes measured 26.88 GB/s (*DSB specification*,
+  section Write rate).
+- After ``rst_n`` every read tag is free. A host controller must discard the
+  completions of requests that it accepted before ``rst_n`` was asserted, or hold
+  ``req_ready`` low until they have drained, since a late completion for a reused tag
+  would land in the new request's group.
+- Commands are handled in order, so a write whose data have not yet arrived on
+  ``trn_wr`` holds the reads behind it on its link. Queue managers issue reads ahead of
+  writes where the read rate matters.
+- The block is not signed off. On r14, hold in shift mode misses by 76.3 ps at SS (62.1
+  ps at FF) at the ring chain's scan flops, and ``trn_rd_tready`` and ``scan_out[7]``
+  meet logic with no port buffer (``signoff/pending``).
+- The scan chains follow the clock domains and are unequal, from 160 to 9,369 flops in
+  r14.
+- The models tie the link and command ports to ``clk_core``, so the chip adds the
+  multicycle paths described under Phase outputs.

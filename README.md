@@ -60,8 +60,9 @@ runs/signoff.rst.
   (160 to 9,369 flops).
 - `make signoff` has not yet run as one command: for r14 its parts ran one by
   one (`make gds`, `make views`, the sign-off run and each project check).
-- The hand-off views in handoff/ are first views of r14; SPEF stays in the
-  build folder (about 390 MB a corner).
+- The hand-off package of r14 is built, and its timing models are checked
+  against flat timing of the routed block (runs/handoff.rst); nothing of the
+  package is committed.
 
 ## Using it
 
@@ -74,9 +75,11 @@ here stands in for it.
                     # synthesis through placement, equivalence, early sign-off,
                     # floorplan, four-state reset, clocks, scan shift and SLVT checks
     make signoff    # outside CI: synthesis to GDS on 8 threads, the hand-off
-                    # views, the whole sign-off and the project's own checks,
+                    # package, the whole sign-off and the project's own checks,
                     # with one verdict a line in build/verdicts.txt
-    make views      # hand-off views of the final layout in build/dsb/views
+    make handoff    # hand-off package of the final layout in build/handoff
+                    # (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, manifest)
+    make check-model  # the package's timing models against flat timing
     make model      # the two Murphi models (outside CI, about 3 minutes)
     make bench      # sign-off's bench group alone
 
