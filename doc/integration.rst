@@ -412,11 +412,12 @@ committed. For run r14 the command was::
    * - ``pin_order.txt``
      - the pin order
    * - ``manifest.txt``
-     - each file with its size and SHA-256, the commit of the scripts and the layout run
+     - each file with its SHA-256, the commit of the scripts and the layout run
 
 The manifest names the layout run by ``DSB_RUN``, which defaults to the name of the build
 folder (``r14`` above), and the commit by its hash, with a ``+`` after it when the work
-tree had changes. ``make handoff`` fails when a view is missing or empty, when the LEF
+tree had changes. Its file lines are those of ``sha256sum``, so ``grep -v '^#'
+manifest.txt | sha256sum -c`` checks a copy of the package. ``make handoff`` fails when a view is missing or empty, when the LEF
 disagrees with the pin order or the die, or when the constraints do not read as below.
 
 Timing models

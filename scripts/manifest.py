@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the manifest of a hand-off folder: each file with its size and SHA-256."""
+"""Write the manifest of a hand-off folder: each file with its SHA-256, as sha256sum -c reads it."""
 
 import argparse
 import datetime
@@ -33,13 +33,11 @@ def main():
 
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     print("# DSB hand-off package")
-    print(f"run {args.run}")
-    print(f"commit {args.commit}")
-    print(f"written {written}")
-    print("# sha256, bytes, file")
+    print(f"# run {args.run}")
+    print(f"# commit {args.commit}")
+    print(f"# written {written}")
     for name in names:
-        path = os.path.join(args.folder, name)
-        print(f"{sha256(path)}  {os.path.getsize(path):>11}  {name}")
+        print(f"{sha256(os.path.join(args.folder, name))}  {name}")
 
 
 if __name__ == "__main__":
