@@ -266,9 +266,11 @@ outline apart from the pins, so the chip routes over the block on M9 only and pl
 nothing inside the outline (326.16 x 272.16 um in r14, a core of 321.84 x 267.84 um).
 
 The chip reaches the pins from outside the outline, on M4 at the west and east edges
-and on M5 at the north and south edges. It keeps those layers free of its own blockages
-in front of the edges, since the pins stand one to three tracks apart there. The port
-budgets assume that the partners' port registers sit near the edge that faces them.
+and on M5 at the north and south edges, and keeps those layers free of its own blockages
+in front of the edges. In r14 the pins stand 96 nm apart at the closest on the north and
+south edges (every second M5 track), 240 nm on the west edge and 864 nm on the east
+edge. The port budgets assume that the partners' port registers sit near the edge that
+faces them.
 
 
 Test mode and scan
@@ -367,9 +369,9 @@ every input, the same view at every corner. The block's constraints derate the m
 10% instead of 5%. Every figure that runs through a macro is an estimate: the block's
 paths into and out of them, the completion latency steps through the banks (*DSB
 specification*, section Completion latency), and the power and IR figures, which use
-the SRAM currents above. No port's timing runs through a macro, so the figures of the
-timing models and of the model check below are not estimates, and the check marks a
-port group with ``*`` should a path to or from a macro ever reach a port.
+the SRAM currents above. In r14 no port's path starts or ends at a macro, so the
+figures of the timing models and of the model check below are not estimates. The check
+marks a port group with ``*`` should a layout bring such a path.
 
 
 Hand-off package

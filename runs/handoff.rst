@@ -2,14 +2,17 @@ Hand-off package of r14 and its model check
 ===========================================
 
 The hand-off package was built from layout run r14 with ``make handoff
-DSB_WORK=build/r14`` at commit 1bf5dab, and its timing models were checked with
-``make -j2 check-model DSB_WORK=build/r14``. The views took about five minutes
-for six sessions (a functional session about a minute, a shift session under
-20 s), and the model check 9 minutes 26 seconds for four runs, two at a time.
-All four passed, and the figures are in *DSB integration notes*, section Model
-check. The LEF check passed (``326.16 x 272.16 um, pins 1039 west, 284 east,
-2210 north, 2210 south, VDD VSS on M8``), and so did the chip constraints in
-all six readings.
+DSB_WORK=build/r14`` at commit ece5c7a, in 3 minutes 24 seconds, most of them
+in the six view sessions (a functional one takes about a minute, a shift one
+under 20 s). Its timing models were then checked with ``make -j2 check-model
+DSB_WORK=build/r14`` and the check itself with ``make check-model-fault``,
+together in 11 minutes 25 seconds. All four model runs passed, and their
+figures are in *DSB integration notes*, section Model check. The LEF check
+passed (``326.16 x 272.16 um, pins 1039 west, 284 east, 2210 north, 2210 south,
+VDD VSS on M8``), and so did the chip constraints in all six readings. An
+earlier build of the same package at commit 1bf5dab gave the same views byte
+for byte, and only the two constraint files differ, by the commit in their
+first lines.
 
 Several things had to be mended before the models and the flat timing agreed.
 Each was found by comparing the two on r14.
