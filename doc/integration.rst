@@ -473,7 +473,10 @@ the latest and earliest clock to output of every output. They do so with the ide
 transition and 4 fF, the budgets' load, and again with 40 ps at the inputs and 20 fF on
 the outputs. The clock pins stay at an ideal transition, because the timer leaves the
 clock pin's transition out of a generated clock's latency (clk_link reads 89.0 to
-105.4 ps at its gate output both at 0 and at 80 ps), while the models carry it.
+105.4 ps at its gate output both at 0 and at 80 ps), while the models carry it. In
+shift mode the flat side leaves ``scan_en`` and ``test_mode`` free, because the timer
+passes no clock edge through a clock gate whose test enable is held at 1. The TT models
+are not compared.
 
 A model error may take a quarter of the uncertainty that covers the check its figure
 feeds. That makes the tolerance 7 ps for setup and the latest clock to output (a quarter
@@ -484,7 +487,7 @@ side has and the other lacks, on a port with an arc that it should not have (the
 missing file. It marks a port group with ``*`` where a port's path starts or ends at an
 SRAM, since its figures would then be estimates.
 
-On r14 every model passes. The table gives the largest difference, model minus flat, over
+On r14 every model of SS and FF passes. The table gives the largest difference, model minus flat, over
 both conditions for each port group of the functional models, in ps.
 
 .. list-table:: model check of the functional models, layout run r14 (ps)
