@@ -15,7 +15,9 @@ VIEW_MODES := func shift
 
 # One session a corner and mode. The functional run of each corner extracts the
 # wires and writes that corner's SPEF, which the shift run reads back; the
-# first run also writes the LEF and both netlists.
+# first run also writes the LEF and both netlists. SIGNOFF_MODE takes the
+# branch of constraints/func.sdc that holds test_mode and scan_en at 0, as the
+# functional mode is signed off.
 define view_session
 cd $(DSB_WORK) && $(if $(filter func,$(1)),SIGNOFF_MODE=func) DSB_VIEW_MODE=$(1) DSB_VIEW_CORNER=$(2) \
   DSB_VIEW_LIBS="$(VIEW_LIBS_$(2))" DSB_VIEW_SHAPES=$(if $(filter func_ss,$(1)_$(2)),1,0) \
