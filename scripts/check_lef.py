@@ -127,11 +127,10 @@ def main():
         faults.append(f"{len(extra)} pins not in the pin order, first {extra[0]}")
 
     # supply pins on M8 only, and obstructions over every signal layer
-    for power, ground in [("POWER", "GROUND")]:
-        for kind in (power, ground):
-            named = [name for name in supplies if use[name] == kind]
-            if len(named) != 1:
-                faults.append(f"{len(named)} {kind.lower()} pins")
+    for kind in ("POWER", "GROUND"):
+        named = [name for name in supplies if use[name] == kind]
+        if len(named) != 1:
+            faults.append(f"{len(named)} {kind.lower()} pins")
     for name in supplies:
         layers = {layer for layer, _ in pins[name]}
         if layers != {SUPPLY_LAYER}:
