@@ -452,7 +452,7 @@ side has and the other lacks, on a port with an arc that it should not have (the
 missing file. It marks a port group with ``*`` where a port's path starts or ends at an
 SRAM, since its figures would then be estimates.
 
-On r14 every model of SS and FF passes. The table gives the largest difference, model minus flat, over
+On r14 and on the closing layout r27 every model of SS and FF passes (r27's figures are in ``runs/handoff.rst``). The table gives the largest difference, model minus flat, over
 both conditions for each port group of the functional models, in ps.
 
 .. list-table:: model check of the functional models, layout run r14 (ps)

@@ -135,3 +135,63 @@ uses the scan ports.
    * - ``rst_n``, setup
      - 55.5 against 360.1
      - left out of the models
+
+The closing layout, r27
+-----------------------
+
+The package of the closing layout r27 (``make signoff`` at commit 50da6c4) was
+built with ``make handoff DSB_WORK=<release build>/dsb DSB_RUN=r27`` at commit
+4a45fbe, whose flow is that of 50da6c4 with the hand-off targets added, in
+10 minutes 33 seconds beside a running sign-off. ``make check-model`` and
+``make check-model-fault`` then took 22 minutes 46 seconds. All four model runs
+passed, and the wrong model failed with its two expected misses (``MODEL CHECK
+FAIL: 2 misses``). Largest differences, model minus flat, over both conditions:
+
+.. list-table:: model check of the functional models, r27 (ps)
+   :header-rows: 1
+
+   * - port group
+     - SS setup or latest / hold or earliest
+     - FF setup or latest / hold or earliest
+   * - transport inputs, west
+     - -0.06 / +0.09
+     - -0.05 / +0.06
+   * - transport outputs, west
+     - +1.06 / -0.59
+     - +0.72 / -0.33
+   * - link 0 and 1 inputs, north
+     - +0.25 / -0.06
+     - +0.05 / +0.08
+   * - link 0 and 1 outputs, north
+     - +1.76 / -0.70
+     - +1.27 / -0.46
+   * - link 2 and 3 inputs, south
+     - +0.29 / -0.20
+     - -0.16 / +0.15
+   * - link 2 and 3 outputs, south
+     - +1.84 / -0.86
+     - +1.25 / -0.51
+   * - command inputs, east
+     - -0.07 / +0.02
+     - -0.70 / +0.05
+   * - command outputs, east
+     - +0.77 / -0.08
+     - +0.39 / -0.10
+   * - ring inputs, east
+     - +0.52 / -0.55
+     - +0.26 / -0.22
+   * - ring outputs, east
+     - -0.75 / -0.40
+     - -0.39 / -0.16
+   * - phase outputs, east
+     - +0.34 / -0.23
+     - +0.30 / -0.13
+   * - scan inputs, east
+     - -0.24 / -0.25
+     - +0.10 / -0.17
+   * - scan outputs, east
+     - +0.64 / -0.64
+     - +0.48 / -0.31
+
+The shift models of SS and FF pass too. No port's path touches an SRAM, so
+none of these figures is an estimate.
