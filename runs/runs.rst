@@ -264,6 +264,15 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      - 63.9%
      - clock structure
+   * - r27
+     - final DEF and GDS by ``make signoff`` (commit 50da6c4: balanced chains, clock structure, port buffers); whole sign-off
+     - +72.1 ps (sign-off, SS)
+     - 0
+     - +4.9 ps (sign-off, func FF); -13.9 ps (shift FF)
+     - 133 tracks (from 24,364)
+     - 0
+     - 64.9%
+     - clock structure, scan chains, sign-off
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -290,3 +299,7 @@ flow of the clock structure commits, and redo the clock tree and the later stage
 threads; r23 was synthesized and placed again under its changed constraints. Their
 overflow is what global routing left after its own rerouting; r26 started that rerouting
 from 22,650 tracks over capacity, r25 from 9,075.
+
+Run r27 is the layout of ``make signoff`` from a clean checkout of commit 50da6c4, synthesized
+and placed afresh on 8 threads with the balanced scan chains, the ``scan_en`` tree, the clock
+structure and the port buffers together. Its WNS and hold are sign-off's.

@@ -1,8 +1,141 @@
 Sign-off of the routed layout
 =============================
 
-Whole run
----------
+Closing run, r27
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+50da6c4: synthesis, layout r27 to GDS on 8 threads and the views (15 minutes
+together), and then the whole sign-off::
+
+  signoff run signoff/dsb.toml -j 4 --out build/so-full --record
+
+The sign-off was stopped after 3 hours 40 minutes, with 17 checks judged: 15
+pass, and slack and electrical fail. Its timing audits, which clocks,
+sdc, constrained and exceptions read, take about two hours each at this size
+and run one after the other; the functional one at SS had not finished. On
+r14, a separate run of those four checks (``--only clocks,sdc,constrained,
+exceptions``) with the constraints of commit ab18982 took 4 hours 50 minutes
+and passed sdc, constrained and exceptions, and failed clocks only on clock pin
+slew at TT (70.86 ps against 60 ps, 7 pins). power, ir, macros and routing ran
+in a second run on the same files (``--only power,ir,macros,routing``). So no
+whole verdict and no ``runs/signoff.csv`` come from r27.
+
+.. list-table:: whole run on r27
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable in the clean checkout, which has no lock folder beside it; the lock check passes in the project's own checkout (early run)
+   * - frozen
+     - not applicable: the configuration freezes nothing
+   * - rebuilt
+     - not applicable: no [[rebuilt]] view is listed
+   * - size
+     - pass: 2 of 2 items passed
+   * - design
+     - pass: 14 of 14 items passed
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - structure
+     - pass: 7 of 7 items passed; 3 latches, all listed
+   * - bench
+     - pass: 15 of 15 items passed
+   * - coverage
+     - pass: 3 of 3 items passed
+   * - equiv
+     - pass: 6 of 6 items passed
+   * - crossings
+     - pass: 6 of 6 items passed
+   * - rtl
+     - pass: 6 of 6 items passed
+   * - gatesim
+     - pass: 22 of 22 items passed
+   * - lvs
+     - pass: 7 of 7 items passed
+   * - grid
+     - pass: 7 of 7 items passed
+   * - parasitics
+     - pass: 3 of 3 items passed
+   * - electrical
+     - FAIL: 7 of 14 items passed; slew at two pins in each mode and corner, and the pending row for port buffers, under which nothing fails any more
+   * - slack
+     - FAIL: 41 of 44 items passed; hold/shift/FF, and the pending rows for hold/shift/SS and TT, under which nothing fails any more
+   * - corners
+     - pass: 11 of 11 items passed
+   * - mutants
+     - pass: 2 of 2 items passed; survivor 94 left (tb/README.rst)
+   * - drc
+     - pass: 3 of 3 items passed
+   * - power
+     - pass: 4 of 4 items passed, 109.3 mW at TT on the workload, 69.8 mW of it in the macros (second run)
+   * - ir
+     - pass: 2 of 2 items passed, VDD 2.18% and VSS 0.99% (second run)
+   * - macros
+     - pass: 19 of 19 items passed (second run)
+   * - routing
+     - pass: 5 of 5 items passed (second run)
+   * - placement
+     - not judged: queued behind the audits
+   * - clocks, sdc, constrained, exceptions
+     - not judged: the functional audit at SS was still running
+   * - levels, goals, faults, record
+     - not reached
+
+What changed since r14, and what it gained:
+
+* Shift-mode hold at SS and TT now passes (+12.8 ps at SS), since the ring
+  clock mux is fed from the clk_core tree where the ring registers land on the
+  mean clk_core arrival. At FF 12 ends still miss, by up to 13.9 ps, all on D
+  pins of ring scan flops fed from clk_link registers (the acknowledge
+  synchronizer's first stage and eleven answer-value registers), which no scan
+  flop captures while ``scan_en`` is high. At FF the ring registers come 47 ps
+  after those clk_link registers.
+* Every port meets a buffer; the worst setup path now starts at
+  ``trn_rd_tready`` with +72.1 ps at SS, behind its port buffer (r14: +26.0 ps
+  elsewhere).
+* Functional setup is +72.1 ps (clk_core), +149.6 ps (clk_link) and +295.7 ps
+  (clk_cmd) at SS, and hold +4.9 ps at FF.
+* Two pins are over their 320 ps slew limit at every corner and mode::
+
+    fail slew/func/SS: 2 pins over; worst scan_en_buf_region_2_2/A 0.4518 ns (at most 0.32), load_slew93273/A 0.4137 ns (at most 0.32)
+
+  The first is the input of a region buffer of the ``scan_en`` tree, at the end
+  of an 88 um net from the region buffer east of it; the second is a repair
+  buffer in the west channel at mid-height. Global routing of r27 began its
+  rerouting from 24,364 tracks over capacity (r25: 9,075), and both nets run
+  through that channel.
+
+The project's own checks ran on r27 from the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r27
+   * - ``make check-floorplan``
+     - pass: core 321.84 x 267.84 um fixed, die 88,767.7 um2 at 1.1984:1, eight
+       chains of 6,432 or 6,433 flops, ``scan_en`` tree of 526 buffers with a
+       worst placed slew of 161.6 ps
+   * - ``make check-scan``
+     - fail at 50da6c4: the routed netlist holds LVT and SLVT clock gates that
+       had no gate-level model; pass with the models of commit 17950c1, every
+       bit of the eight chains checked (12,866 shift cycles)
+   * - ``make check-reset-x``
+     - pass
+   * - ``make check-clocks``
+     - pass: 229 clk_link and 197 clk_cmd rises, each with clk_core
+   * - ``make check-vt``
+     - pass: SLVT 5.76% of cells, utilization 64.9%
+   * - ``make check-clock-tree``
+     - fail at SS (func and shift): clk_core insertion 359.2 ps, clk_link hold
+       skew 93.7 ps; pass at TT and FF
+   * - ``make check-model`` (after 50da6c4)
+     - pass at SS and FF, both modes; the wrong model fails as expected
+
+Earlier whole run, r14
+----------------------
 
 The whole sign-off ran on layout run r14 (frozen RTL e27429a, flow of commit
 4e5faa9, both modes, every corner)::
@@ -122,8 +255,8 @@ two hours to judge r14 instead. Its gatesim passed 20 of 20, so the gate-level
 ``clocks`` run that had failed on r6 after a scan shift passes once both
 resets follow the shift.
 
-What failed, and why
---------------------
+What failed on r14, and why
+---------------------------
 
 Hold in shift mode, at every corner::
 
@@ -167,8 +300,8 @@ and ``scan_out[7]`` is joined to the ring chain's last flop by the scan
 stitching, which runs after the port buffering. The ready input has the
 tightest budget of the west port; r18 shows what a buffer there costs.
 
-Project checks on the same layout
----------------------------------
+Project checks on r14
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +330,11 @@ and 53.8 ps (target 80). At FF, clk_core skew is 77.7 and 83.9 ps and the
 insertion delays are within their targets; at TT clk_core is 361.1 ps and its
 skew 82.5 and 89.5 ps. ``runs/clock_skew.rst`` gives the diagnosis.
 
-Hand-off views
---------------
+Hand-off views of r14
+---------------------
 
 ``make views`` wrote r14's LEF, netlist, SPEF and a Liberty model for each
 corner, each corner in a tool run of its own with ``constraints/func.sdc`` less
 its driving cells. Their own reports read setup +20.5 ps at SS (an SRAM write
 data pin) and hold -2.8 ps at FF at ``u_link0.pin_data[93]`` from its input,
-timed without a port driver. ``handoff/`` holds them compressed.
+timed without a port driver. They were committed compressed in ``handoff/`` then, and are now built by ``make handoff`` and never committed.
