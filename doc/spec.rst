@@ -1028,7 +1028,11 @@ the same arrival within the 80 ps limit. Hold at coincident edges is repaired ag
 measured offset between the trees. The reorder macros' clock pins are balanced with the
 flops around them, which is an estimate until the macros have more than a typical model.
 
-The clk_core insertion target is missed by about 26 ps. The latest registers are those of
+On the closing layout r27, placed again with the balanced scan chains, clk_core insertion
+is 359.2 ps and clk_link 391.8 ps at SS, and one clk_link pair is 93.7 ps apart, behind a
+data gate that the builder moved 90 um from its register (``runs/clock_structure.rst``).
+
+The clk_core insertion target is missed by about 26 ps on r25 and 9 ps on r27. The latest registers are those of
 the crossbar entries between the reorder banks, behind their data clock gates. On
 estimated wires the tree reaches its registers between 296.5 and 331.5 ps, and the routed
 tree comes about 45 ps later, mostly in the leaf nets, half of whose wire the router puts
