@@ -46,21 +46,27 @@ include scripts/checks.mk
 include model/murphi/model.mk
 
 # Every result from the sources to GDS and the hand-off package, then the whole
-# sign-off and the project's own checks on the final layout. Each verdict goes
-# to $(BUILD)/verdicts.txt; the target fails if any of them does. Outside CI:
-# about four hours on 8 threads.
+# sign-off and the project's own checks on the final layout. The whole sign-off
+# takes a make slot of its own for its full length (its timing audits run one
+# after the other), while the own checks share a second slot. Each verdict goes
+# to $(BUILD)/verdicts.txt; the target fails if any of them does, or if a
+# verdict is missing. Outside CI: about five to six hours on 8 threads.
 SIGNOFF_CHECKS := signoff-run check-floorplan check-scan check-reset-x check-clocks check-vt check-clock-tree \
   check-model check-model-fault
+SIGNOFF_SLOTS ?= 2
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds DSB_THREADS=8
 	$(MAKE) handoff
 	rm -f $(BUILD)/verdicts.txt
-	failed=0; for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  echo "$$check: $$verdict ($(BUILD)/$$check.log)" | tee -a $(BUILD)/verdicts.txt; \
-	done; exit $$failed
+	$(MAKE) -j $(SIGNOFF_SLOTS) $(addprefix verdict-,$(SIGNOFF_CHECKS))
+	test $$(grep -c ': pass ' $(BUILD)/verdicts.txt) -eq $(words $(SIGNOFF_CHECKS))
+
+# one check with its verdict; never fails itself, so that the others still run
+verdict-%:
+	if $(MAKE) $* > $(BUILD)/$*.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$*: $$verdict ($(BUILD)/$*.log)" | tee -a $(BUILD)/verdicts.txt
 
 clean:
 	rm -rf $(BUILD)/dsb $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(DSB_HANDOFF) $(HANDOFF_WORK)
