@@ -50,7 +50,21 @@ RTL_SOURCES = $(shell grep -v '^\s*\#' $(DSB_FILES) 2>/dev/null)
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DSB_FILES) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
+# Stages are redone when the content of their inputs changes, not their dates:
+# each stamp holds a checksum of its inputs and is rewritten only when that
+# changes, so that a fresh checkout beside an existing build folder reuses it.
+define content_stamp
+	mkdir -p $(dir $@)
+	cat $(1) | sha256sum > $@.tmp
+	if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
+endef
+
+.PHONY: stamp-always
+SYNTH_INPUTS = $(DSB_FILES) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
+$(DSB_WORK)/synth_inputs.sha256: stamp-always
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(DSB_WORK)/synth_inputs.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)/reports
 	set -o pipefail; gatesyn tools/synth.tcl $(DSB_FILES) constraints/func.sdc $(SYNTH_NETLIST).tmp \
@@ -69,13 +83,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The flow's make takes these two as current, so a new netlist starts its
 # stages afresh, and the layout targets below redo the stages they reach.
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v $(DSB_PIN_ORDER) flow/config.mk $(wildcard flow/scripts/*.tcl)
+LAYOUT_FILES = $(DSB_PIN_ORDER) flow/config.mk $(sort $(wildcard flow/scripts/*.tcl))
+$(DSB_WORK)/layout_inputs.sha256: stamp-always
+	$(call content_stamp,$(LAYOUT_FILES))
+
+LAYOUT_INPUTS = $(ORFS_RESULTS)/1_2_yosys.v $(DSB_WORK)/layout_inputs.sha256
 
 .PHONY: floorplan place
 floorplan: $(LAYOUT_INPUTS)
