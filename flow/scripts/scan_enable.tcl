@@ -13,10 +13,14 @@ set ::scan_enable_buffers {}
 # A BUFx24 reaches the 320 ps slew limit at about 470 fF at SS, and each SE
 # pin adds about 1 fF. Wires cost about 32 ohm and 0.17 fF a micron in the
 # placement estimate, so a leaf of 130 pins within 40 um stays under 200 ps
-# once the cells are legal, and no net of the tree reaches much more than
-# 100 um from its driver.
-set leaf_loads 130
-set leaf_span [expr {40 * $dbu}]
+# once the cells are legal. Routed and extracted, the wires cost about three
+# times that resistance, vias included: on run r27 such leaves reached 300 to
+# 307 ps at their SE pins, and a 73 um hop between region buffers 476 ps. So
+# a leaf takes 100 pins within 32 um, and no hop of the tree above the leaves
+# is longer than 45 um: a longer one gets repeaters along it (run r28).
+set leaf_loads 100
+set leaf_span [expr {32 * $dbu}]
+set ::scan_enable_hop [expr {45 * $dbu}]
 set branch_loads 8
 set branch_span [expr {40 * $dbu}]
 set columns 5
@@ -159,17 +163,70 @@ proc add_buffer {name point items} {
   list $x $y [$inst findITerm A]
 }
 
+# Ways between two points: the two L-shaped paths, each as its corner, the
+# clear ones (no point within a macro's keep-out) first.
+proc clear_segment {x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, $length / $::scan_enable_sample)}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    if {[in_macro [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_corner {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    if {[clear_segment $x0 $y0 $cx $cy] && [clear_segment $cx $cy $x1 $y1]} {
+      return $corner
+    }
+  }
+  return {}
+}
+
+# An item as seen from a driver at a point, by way of a corner: where the way
+# is longer than a hop, repeaters stand evenly along it, and the one nearest
+# the driver is returned in the item's place.
+proc within_hop {name point corner item} {
+  lassign $point x0 y0
+  lassign $corner cx cy
+  lassign $item x1 y1
+  set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+  set length [expr {$first + abs($x1 - $cx) + abs($y1 - $cy)}]
+  set hops [expr {int(ceil(double($length) / $::scan_enable_hop))}]
+  for {set step [expr {$hops - 1}]} {$step >= 1} {incr step -1} {
+    set along [expr {double($length) * $step / $hops}]
+    if {$along <= $first} {
+      set share [expr {$first > 0 ? $along / $first : 0.0}]
+      set at [list [expr {round($x0 + ($cx - $x0) * $share)}] [expr {round($y0 + ($cy - $y0) * $share)}]]
+    } else {
+      set rest [expr {$length - $first}]
+      set share [expr {($along - $first) / $rest}]
+      set at [list [expr {round($cx + ($x1 - $cx) * $share)}] [expr {round($cy + ($y1 - $cy) * $share)}]]
+    }
+    set item [add_buffer ${name}_hop$step $at [list $item]]
+  }
+  return $item
+}
+set ::scan_enable_sample [expr {1 * $dbu}]
+
 # leaves
 set leaves {}
 foreach group [split_groups $loads $leaf_loads $leaf_span] {
   lappend leaves [add_buffer leaf_[llength $leaves] [centroid $group] $group]
 }
 
-# Regions: a grid over the core. Each region buffer drives the branch buffers
-# of its region and the region buffer to its west, so that scan_en runs along
-# each row from the east column. There the rows are chained away from the row
-# of the pin, whose first region buffer the root drives. A region without
-# loads between two others still gets a buffer, so that no hop spans two regions.
+# Regions: a grid over the core. Each region with loads gets branch buffers
+# and a region buffer at their centre. The region buffers and the root at
+# the pin are joined by the shortest tree whose hops go round the macros
+# where they can: on run r28, where each row was chained from east to west,
+# the hop across the two middle macro columns routed 217 to 330 um round
+# them and reached 424 ps at its end. Each hop takes an L-shaped way clear of
+# the macros, with repeaters along it where it is longer than a hop.
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_width [$core dx]
@@ -185,55 +242,76 @@ foreach leaf $leaves {
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set pin_row [expr {max(0, min($rows - 1, ($pin_y - $core_y0) * $rows / $core_height))}]
-set row_order {}
-for {set row 0} {$row < $rows} {incr row} {
-  lappend row_order [list [expr {abs($row - $pin_row)}] $row]
-}
 
+# nodes: the root first, then each region, as name, point and branch items
 set branch_count 0
-set starts [dict create]
-foreach entry [lsort -integer -decreasing -index 0 $row_order] {
-  set row [lindex $entry 1]
-  set used [lsort -integer [lmap key [dict keys $regions] {
-    if {[lindex $key 0] != $row} continue
-    lindex $key 1
-  }]]
-  if {![llength $used]} continue
-  set west {}
-  for {set column [lindex $used 0]} {$column <= [lindex $used end]} {incr column} {
-    set items {}
-    set point [list [expr {$core_x0 + ($column * 2 + 1) * $core_width / ($columns * 2)}] \
-      [expr {$core_y0 + ($row * 2 + 1) * $core_height / ($rows * 2)}]]
-    if {[dict exists $regions [list $row $column]]} {
-      foreach group [split_groups [dict get $regions [list $row $column]] $branch_loads $branch_span] {
-        lappend items [add_buffer branch_$branch_count [centroid $group] $group]
-        incr branch_count
-      }
-      set point [centroid $items]
-    }
-    if {[llength $west]} {
-      lappend items $west
-    }
-    foreach step {-1 1} {
-      if {$column != [lindex $used end] || $step * ($row - $pin_row) < 0} continue
-      for {set away [expr {$row + $step}]} {$away >= 0 && $away < $rows} {incr away $step} {
-        if {[dict exists $starts $away]} {
-          lappend items [dict get $starts $away]
-          break
-        }
-      }
-    }
-    set west [add_buffer region_${row}_$column $point $items]
+set nodes [list [list root [clear_point $pin_x $pin_y] {}]]
+foreach key [lsort [dict keys $regions]] {
+  lassign $key row column
+  set items {}
+  foreach group [split_groups [dict get $regions $key] $branch_loads $branch_span] {
+    lappend items [add_buffer branch_$branch_count [centroid $group] $group]
+    incr branch_count
   }
-  dict set starts $row $west
-}
-if {![dict exists $starts $pin_row]} {
-  utl::error FLW 931 "Scan enable: no scan flops in row $pin_row, the row of the scan_en pin"
+  lappend nodes [list region_${row}_$column [clear_point {*}[centroid $items]] $items]
 }
 
-# root at the pin
-set root [add_buffer root [list $pin_x $pin_y] [list [dict get $starts $pin_row]]]
+# Prim's tree from the root; a hop without a clear way costs far more than
+# any with one, and takes the first L-shaped way.
+set blocked_cost [expr {1000 * ($core_width + $core_height)}]
+set joined [list 0]
+set waiting {}
+for {set index 1} {$index < [llength $nodes]} {incr index} { lappend waiting $index }
+set children [dict create]
+set blocked_hops 0
+while {[llength $waiting]} {
+  set best {}
+  foreach to $waiting {
+    set to_point [lindex $nodes $to 1]
+    foreach from $joined {
+      set from_point [lindex $nodes $from 1]
+      set corner [clear_corner $from_point $to_point]
+      set cost [expr {abs([lindex $to_point 0] - [lindex $from_point 0]) + abs([lindex $to_point 1] - [lindex $from_point 1])}]
+      if {![llength $corner]} {
+        set corner [list [lindex $to_point 0] [lindex $from_point 1]]
+        set cost [expr {$cost + $blocked_cost}]
+      }
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $from $to $corner]
+      }
+    }
+  }
+  lassign $best cost from to corner
+  if {$cost >= $blocked_cost} { incr blocked_hops }
+  dict lappend children $from [list $to $corner]
+  lappend joined $to
+  set waiting [lsearch -all -inline -not -exact $waiting $to]
+}
+
+# buffers from the far end of the tree back to the root
+proc build_node {index} {
+  lassign [lindex $::scan_enable_nodes $index] name point branches
+  set hop 0
+  set items {}
+  foreach item $branches {
+    set corner [clear_corner $point $item]
+    if {![llength $corner]} { set corner [list [lindex $item 0] [lindex $point 1]] }
+    lappend items [within_hop ${name}_[incr hop] $point $corner $item]
+  }
+  if {[dict exists $::scan_enable_children $index]} {
+    foreach child [dict get $::scan_enable_children $index] {
+      lassign $child to corner
+      lappend items [within_hop ${name}_[incr hop] $point $corner [build_node $to]]
+    }
+  }
+  add_buffer $name $point $items
+}
+set ::scan_enable_nodes $nodes
+set ::scan_enable_children $children
+set root [build_node 0]
+if {$blocked_hops} {
+  utl::warn FLW 932 "Scan enable: $blocked_hops hops of the tree found no way clear of the macros"
+}
 [lindex $root 2] connect $port_net
 
 foreach buffer $::scan_enable_buffers {
@@ -242,6 +320,7 @@ foreach buffer $::scan_enable_buffers {
 foreach net [concat [list $port_net] $::scan_enable_nets] {
   $net setDoNotTouch 1
 }
+set hop_count [llength [lsearch -all [lmap inst $::scan_enable_buffers {$inst getName}] *_hop*]]
 utl::report "Scan enable: [llength $loads] SE pins, [llength $leaves] leaf, $branch_count branch,\
- [expr {[llength $::scan_enable_buffers] - [llength $leaves] - $branch_count - 1}] region and 1 root buffer,\
- marked dont_touch"
+ [expr {[llength $nodes] - 1}] region,\
+ $hop_count hop and 1 root buffer, marked dont_touch"
