@@ -90,11 +90,26 @@ foreach entry $::macro_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
+  # A buffer beside a leaf more than 25 um from the pin stands on the way to
+  # the pin, 25 um short of it: on run r27 the buffers beside their leaves
+  # drove 53 to 56 um of wire to four of the reorder banks' pins, whose clock
+  # slew then reached 61 to 65 ps at TT against the limit of 60 ps; on run r29
+  # the worst clock pin read 57.7 ps at TT, at a register. A second buffer at
+  # the pin instead (run r30) made the SRAM the latest clk_core sink, 414.5 ps
+  # at SS, 115 ps after the registers around it.
   lassign [$leaf_buffer getLocation] x y
+  set reach [expr {25 * $dbu}]
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  if {$distance > $reach} {
+    set share [expr {1.0 - double($reach) / $distance}]
+    set x [expr {round($x + ($pin_x - $x) * $share)}]
+    set y [expr {round($y + ($pin_y - $y) * $share)}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::report [format "Clock: %s from %s beside %s, nearest register %.1f um away" $inst_name $name \
-    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+  utl::report [format "Clock: %s from %s beside %s, nearest register %.1f um away, buffer %.1f um from the leaf" \
+    $inst_name $name [$leaf_buffer getName] [expr {double($best_distance) / $dbu}] \
+    [expr {double(max(0, $distance - $reach)) / $dbu}]]
 }
 
 # Core reset flop one tree level early
