@@ -15,3 +15,6 @@ repair_clock_tree -max_skew 50 -extract_args [list -ext_model_file $::env(RCX_RU
 # each limit in hand.
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args {-slew_margin 10 -cap_margin 10} -more_rounds -all_gains
+
+# Shift-mode hold, which the functional repair above does not see
+source [file join [file dirname [info script]] shift_hold.tcl]
