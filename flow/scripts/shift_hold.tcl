@@ -1,47 +1,67 @@
 # Shift-mode hold padding on the routed design, after the functional repair
 # In shift, one test clock on clk_core reaches the clk_link registers through
-# the divider gate and the ring registers through the ring clock mux, so paths
-# between them, which the functional constraints leave to the crossing rules,
-# are timed for hold. On run r27 twelve of them failed at the fast corner
-# (-13.9 ps), where the ring registers shift 47 ps after the clk_link
-# registers that feed them; the functional repair never sees them. A session
-# of its own (shift_hold_find.tcl) times the shift mode at the fast corner on
-# the extracted wires, and each register input under the margin gets a chain
-# of BUFx2 before it, one for each 8 ps missed (about 9.5 ps each at the fast
-# corner). The chains are dont_touch; the edit is placed, routed and
-# extracted again in this session.
+# the divider gate and the ring registers through the ring clock mux, and the
+# ports count from its mean register arrival. Paths that the functional
+# constraints keep on other clocks are then timed for hold, and nothing
+# repaired them: r27 failed twelve ring inputs from clk_link registers by up
+# to 13.9 ps at FF, and r28 one of them by 4.3 ps and four clk_link input
+# ports by up to 1.3 ps (0.8 ps at SS). For each of the slow and fast
+# corners a session of its own (shift_hold_find.tcl) times the shift mode on
+# the extracted wires, and each register input under the margin gets a
+# chain of BUFx2 before it, one for each 8 ps missed (about 9.5 ps each at
+# FF). The router's timing read those r28 paths 1.6 to 3.4 ps better than
+# sign-off, so the margin is 8 ps. An input whose functional setup slack at
+# SS is under 100 ps is left alone and reported; the link inputs that these
+# paths start from had 680 ps or more on r28. The chains are dont_touch, and
+# the edit is placed, routed and extracted again in this session.
 
-set shift_hold_margin 4.0
+set shift_hold_margin 8.0
 set shift_hold_step 8.0
+set shift_hold_setup_floor 100.0
 set shift_hold_db $::env(DSB_WORK)/shift_hold.odb
-set shift_hold_list $::env(DSB_WORK)/shift_hold.txt
-set shift_hold_log $::env(DSB_WORK)/shift_hold.log
-file delete -force $shift_hold_list
 write_db $shift_hold_db
-set shift_hold_env [list env SHIFT_HOLD_DB=$shift_hold_db SHIFT_HOLD_LIST=$shift_hold_list \
-  SHIFT_HOLD_MARGIN=$shift_hold_margin]
-if {[catch {exec {*}$shift_hold_env [info nameofexecutable] -threads $::env(NUM_CORES) -exit \
-    [file join [file dirname [info script]] shift_hold_find.tcl] > $shift_hold_log 2>@1} error]} {
-  utl::error FLW 940 "Shift hold: the shift-mode timing failed: $error (see $shift_hold_log)"
-}
-if {![file exists $shift_hold_list]} {
-  utl::error FLW 941 "Shift hold: no list from the shift-mode timing (see $shift_hold_log)"
+
+set shift_hold_worst [dict create]
+foreach {corner libs} [list SS $::env(DSB_SLOW_LIBS) FF $::env(DSB_FAST_LIBS)] {
+  set list $::env(DSB_WORK)/shift_hold_$corner.txt
+  set log $::env(DSB_WORK)/shift_hold_$corner.log
+  file delete -force $list
+  set shift_hold_env [list env SHIFT_HOLD_DB=$shift_hold_db SHIFT_HOLD_LIST=$list \
+    SHIFT_HOLD_MARGIN=$shift_hold_margin SHIFT_HOLD_LIBS=$libs]
+  if {[catch {exec {*}$shift_hold_env [info nameofexecutable] -threads $::env(NUM_CORES) -exit \
+      [file join [file dirname [info script]] shift_hold_find.tcl] > $log 2>@1} error]} {
+    utl::error FLW 940 "Shift hold: the shift-mode timing at $corner failed: $error (see $log)"
+  }
+  if {![file exists $list]} {
+    utl::error FLW 941 "Shift hold: no list from the shift-mode timing at $corner (see $log)"
+  }
+  set handle [open $list]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line pin_name slack start
+    if {![dict exists $shift_hold_worst $pin_name] || $slack < [lindex [dict get $shift_hold_worst $pin_name] 0]} {
+      dict set shift_hold_worst $pin_name [list $slack $start $corner]
+    }
+  }
+  close $handle
 }
 file delete -force $shift_hold_db
 
-set shift_hold_entries {}
-set handle [open $shift_hold_list]
-foreach line [split [read $handle] \n] {
-  if {[string trim $line] ne ""} { lappend shift_hold_entries $line }
-}
-close $handle
-
 set shift_hold_buffers 0
-if {[llength $shift_hold_entries]} {
+set shift_hold_pins 0
+set shift_hold_left 0
+if {[dict size $shift_hold_worst]} {
   follow_edits
-  foreach entry $shift_hold_entries {
-    lassign $entry pin_name slack
+  dict for {pin_name entry} $shift_hold_worst {
+    lassign $entry slack start corner
     set pin [get_pins $pin_name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup ne "INF" && $setup < $shift_hold_setup_floor} {
+      utl::warn FLW 942 [format "Shift hold: %s from %s, %.1f ps at %s, left alone: functional setup slack %.1f ps" \
+        $pin_name $start $slack $corner $setup]
+      incr shift_hold_left
+      continue
+    }
     set count [expr {int(ceil(($shift_hold_margin - $slack) / $shift_hold_step))}]
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
@@ -49,10 +69,12 @@ if {[llength $shift_hold_entries]} {
       set_dont_touch $buffer
       incr shift_hold_buffers
     }
-    utl::report [format "Shift hold: %s at %.1f ps gets %d buffers" $pin_name $slack $count]
+    incr shift_hold_pins
+    utl::report [format "Shift hold: %s from %s, %.1f ps at %s, gets %d buffers" $pin_name $start $slack $corner $count]
   }
   set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
   global_route -end_incremental
   utl::report "Shift hold: edit placed and routed: $result"
 }
-utl::report "Shift hold: $shift_hold_buffers buffers before [llength $shift_hold_entries] register inputs"
+utl::report "Shift hold: $shift_hold_buffers buffers before $shift_hold_pins register inputs,\
+ $shift_hold_left left alone"

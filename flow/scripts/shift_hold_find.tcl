@@ -1,16 +1,15 @@
-# Shift-mode hold at the fast corner, in a session of its own
-# Reads the routed database that shift_hold.tcl saved, the fast corner's
-# libraries and constraints/shift.sdc, extracts the wires, and writes each
-# register input that misses the hold margin in shift, with its slack in ps,
-# to SHIFT_HOLD_LIST. The
-# functional repair never sees these paths: they cross between clocks that
-# the functional constraints keep apart, and in shift one test clock drives
-# both ends. With scan_en high a scan flop takes SI, so the D pins of scan
-# flops are left out, and so are paths from ports, whose budgets the
-# functional mode sets.
+# Shift-mode hold at one corner, in a session of its own
+# Reads the routed database that shift_hold.tcl saved, the corner's libraries
+# (SHIFT_HOLD_LIBS) and constraints/shift.sdc, extracts the wires, and writes
+# each register input that misses the hold margin in shift, with its slack in
+# ps and the start of its path, to SHIFT_HOLD_LIST. The functional repair
+# never sees these paths: in shift one test clock drives registers that the
+# functional constraints keep on different clocks, and the ports count from
+# its mean arrival. D pins of scan flops are timed too, as sign-off times them
+# with scan_en high.
 
 read_db $::env(SHIFT_HOLD_DB)
-foreach lib $::env(DSB_FAST_LIBS) {
+foreach lib $::env(SHIFT_HOLD_LIBS) {
   read_liberty $lib
 }
 set ::clock_tree_built 1
@@ -19,34 +18,16 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set margin $::env(SHIFT_HOLD_MARGIN)
-set found {}
-set skipped_d 0
-set skipped_ports 0
+set out [open $::env(SHIFT_HOLD_LIST) w]
+set count 0
 foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin] {
-  set pin [get_property $end endpoint]
-  set start [get_property $end startpoint]
+  set name [get_full_name [get_property $end endpoint]]
+  set start [get_full_name [get_property $end startpoint]]
   set slack [get_property $end slack]
-  set name [get_full_name $pin]
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match SDFH* $cell] && [string match */D $name]} {
-    incr skipped_d
-    continue
-  }
-  if {[sta::Pin_is_top_level_port $start]} {
-    incr skipped_ports
-    puts [format "shift hold: left to the port budget: %s to %s, %.1f ps" [get_full_name $start] $name $slack]
-    continue
-  }
-  lappend found [list $name $slack [get_full_name $start]]
-}
-
-set out [open $::env(SHIFT_HOLD_LIST) w]
-foreach entry $found {
-  lassign $entry name slack start
-  puts $out [list $name $slack]
+  puts $out [list $name $slack $start]
   puts [format "shift hold: %s from %s, %.1f ps" $name $start $slack]
+  incr count
 }
 close $out
-puts "shift hold: [llength $found] register inputs under $margin ps at the fast corner;\
- $skipped_d D pins of scan flops and $skipped_ports port paths left out"
+puts "shift hold: $count register inputs under $margin ps"
