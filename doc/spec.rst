@@ -431,6 +431,15 @@ Once the clock tree is built, each segment between two latches is taken again in
 its clock leaves, keeping its first and last flop, and each latch moves onto the leaf of
 the flop before it.
 
+In shift the one test clock reaches the clk_link registers through the divider gate and
+the ring registers through the ring clock multiplexer, and the ports count from its mean
+register arrival, so paths that the functional constraints keep apart or count from
+another clock are timed for hold there. Once the routed design is repaired, the flow times
+shift mode at SS and FF on the extracted wires in a session of its own and puts a chain of
+``BUFx2`` cells before each register input under 8 ps of hold slack, one for each 8 ps
+missed, unless its functional setup slack at SS is under 100 ps. The chains are
+dont_touch and routed at once.
+
 Scan enable tree
 ----------------
 
@@ -440,7 +449,10 @@ timed. It drives 51,463 scan flop SE pins of about 1.05 fF and 737 clock gate SE
 0.41 fF, about 54.5 pF in all. Liberty allows 320 ps of slew at every SE and buffer input
 at SS. A BUFx24 reaches that at about 470 fF, and its output slew grows by 0.68 ps per fF,
 while the placement estimate prices wire at about 32 ohm and 0.17 fF per um. The tree is
-therefore built from BUFx24 cells in four kinds of stage:
+therefore built from BUFx24 cells in five kinds of stage. Routed and extracted, its wires
+cost about three times the estimate's resistance, vias included (run r27: a 73 um hop
+between region buffers read 476 ps at its end, and leaves of 130 pins 300 to 307 ps), so
+the stages are sized for that:
 
 .. list-table::
    :header-rows: 1
@@ -448,34 +460,41 @@ therefore built from BUFx24 cells in four kinds of stage:
 
    * - stage
      - loads and placement
-     - buffers (r21)
-     - worst load (r21)
+     - buffers (r29)
+     - worst load (r29)
    * - leaf
-     - at most 130 SE pins within 40 um, at their centroid
-     - 428
-     - 172.3 fF
+     - at most 100 SE pins within 32 um, at their centroid
+     - 548
+     - 127.3 fF
    * - branch
      - at most 8 leaf buffers within 40 um, at their centroid
-     - 77
-     - 32.5 fF
+     - 84
+     -
    * - region
-     - the branches of one of 5 x 4 regions of the core (about 64 x 67 um), and the
-       region buffer to the west, or in the east column the next row away from the pin
-     - 20
-     - 67.2 fF
+     - the branches of one of 5 x 4 regions of the core (about 64 x 67 um), at their
+       centroid, and the region buffers below it in the tree
+     - 18
+     -
+   * - hop
+     - repeaters along any hop of the stages above the leaves that is longer than 45 um
+     - 24
+     -
    * - root
-     - beside the ``scan_en`` pin, driving the region buffer of the pin's row
+     - beside the ``scan_en`` pin
      - 1
-     - 12.8 fF
+     -
 
-A leaf of 130 pins carries about 140 fF of pins and 30 fF of wire, which gives about 120 ps
-at its driver and leaves room for the wire and for the cells' moves after the tree is
-built. A buffer whose point falls on a macro goes to the nearest edge of the macro's 3 um
-keep-out that is clear of the others. The chain of region buffers along each row keeps
-every net of the tree within about 100 um of its driver. The tree is about ten buffers deep,
-well inside the 10 ns test cycle. Its buffers and nets are marked dont_touch, so later
-repair leaves them. The clock tree builder moves the data clock gates, some by over 100 um,
-so once it has run each gate's SE pin moves onto the nearest leaf.
+The region buffers and the root are joined by a minimum spanning tree grown from the root,
+in which each hop takes one of its two L-shaped ways that is clear of the macros' 3 um
+keep-outs; a hop with no clear way would cost more than any clear one and is reported.
+Chaining each row from east to west instead (run r28) crossed the two middle macro
+columns, whose wire the router took 217 to 330 um round them, and its end read 424 ps. A
+buffer whose point falls on a macro goes to the nearest edge of the macro's keep-out that
+is clear of the others. On r29's placement the estimate's worst SE slew is 181.7 ps, and
+the tree is up to 28 buffers deep from the pin, well inside the 10 ns test cycle. Its
+buffers and nets are marked dont_touch, so later repair leaves them. The clock tree
+builder moves the data clock gates, some by over 100 um, so once it has run each gate's SE
+pin moves onto the nearest leaf.
 
 Memories
 ========
@@ -996,8 +1015,9 @@ their trees are balanced to it. Most registers sit behind a data clock gate, one
 512-bit register or table row, so each gate drives a subtree as wide as its register,
 up to 100 um. The wrappers instantiate RVT ``ICGx1`` gates, and the tree builder sizes
 them in LVT or SLVT, with buffers from ``BUFx4`` up. The SRAM clock pins are taken off
-the tree during the build and hung on a ``BUFx12f`` beside the leaf of their nearest
-register. clk_ring has its own small tree behind the test multiplexer, whose clk_core
+the tree during the build and hung on a ``BUFx12f`` of their own fed from the leaf of their
+nearest register; where the pin is more than 25 um from that leaf, the buffer stands on the
+way to it, 25 um short, which keeps the pin's clock slew under the 60 ps limit at TT. clk_ring has its own small tree behind the test multiplexer, whose clk_core
 input is taken from the tree net that lands the ring registers on the mean clk_core
 arrival, so in shift the ring node is clocked with everything else. The farthest
 registers, in the west corners, are about 308 + 128 = 436 um of Manhattan distance from

@@ -273,6 +273,42 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      - 64.9%
      - clock structure, scan chains, sign-off
+   * - r28
+     - final DEF and GDS (scan_en rows chained with repeaters, SRAM clock buffers moved towards their pins); sign-off slack and electrical
+     - +12.6 ps (sign-off, SS)
+     - 0
+     - -4.3 ps (sign-off, shift FF)
+     - 257 tracks (from 11,028)
+     - 0
+     - 65%
+     - closing fixes
+   * - r29
+     - final DEF and GDS (scan_en tree round the macros)
+     - +3.3 ps (router's extraction)
+     - 0
+     - +5.3 ps
+     - 198 tracks (from 11,164)
+     - 0
+     - 64%
+     - closing fixes
+   * - r30
+     - final DEF and GDS (r29's placement, a second SRAM clock buffer at the pin)
+     - +1.5 ps (router's extraction)
+     - 0
+     - +5.1 ps
+     - 246 tracks (from 13,087)
+     - 0
+     - 64%
+     - closing fixes
+   * - r31
+     - final DEF and GDS (r29's placement, commit afb64a3: shift hold padding); sign-off without the timing audits
+     - +2.1 ps (sign-off, SS)
+     - 0
+     - +5.8 ps (sign-off, func FF and shift FF)
+     - 198 tracks (from 11,164)
+     - 0
+     - 64.2%
+     - closing fixes
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -303,3 +339,9 @@ from 22,650 tracks over capacity, r25 from 9,075.
 Run r27 is the layout of ``make signoff`` from a clean checkout of commit 50da6c4, synthesized
 and placed afresh on 8 threads with the balanced scan chains, the ``scan_en`` tree, the clock
 structure and the port buffers together. Its WNS and hold are sign-off's.
+
+Runs r28 to r31 start from r27's synthesized netlist on 8 threads. r28 and r29 were placed
+afresh; r30 and r31 reuse r29's placement and redo the clock tree and the later stages.
+r29's placed DEF equals r31's byte for byte, and r31 is the flow of commit afb64a3. Their
+WNS and hold are sign-off's where marked, else the last figures of the repair on the
+router's extraction; DRC is the router's count after its last round.
