@@ -84,7 +84,7 @@ export CTS_ARGS = -max_skew $(DSB_MAX_SKEW) -max_slew 70 -no_gate_clones -buf_li
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DSB_HOOKS)/routing_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(DSB_HOOKS)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(DSB_ROOT)/tools/route_repair.tcl
 
 # reports: the stages' own metrics are left out; each hook reports what it changed
 export SKIP_REPORT_METRICS = 1
