@@ -97,7 +97,7 @@ round the crowded pin edges like any other net.
 Run r6e takes r6's routed database through the router's own repair on
 extracted wires (``repair_routed_timing`` with rerouting, 42 rounds, 24 minutes
 on 4 threads), then fill, the final report and the GDS. The hook
-``route_repair.tcl`` puts the same step into the flow after detailed routing;
+``tools/route_repair.tcl`` puts the same step into the flow after detailed routing;
 r6e ran it as a separate step on r6's database, so the flow itself has not yet
 run it. Routing the clock nets first, or keeping their rule, should remove the
 cause, and is the next change to try.
