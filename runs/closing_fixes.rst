@@ -144,8 +144,14 @@ The worst setup path of r31 is a write data input on the west edge: after the
 input buffer it carries ten hold buffers of the functional repair, which pads
 every input whose minimum delay of 0 counts from the mean register arrival to a
 capture register clocked earlier. r27 had 72 ps in hand on its worst path,
-``trn_rd_tready``; r31 has 2.1 ps. We have not traced why the padding of the write
-inputs grew.
+``trn_rd_tready``; r31 has 2.1 ps. Timed at FF alone on r31, the same path keeps
+44.1 ps of hold slack, so about four of its eleven buffers are more than hold at FF
+asks for. Each corner alone takes its port reference register from its own arrivals
+(``u_wr_in.ws_data[392]`` at 182.6 ps at FF, ``u_link2.u_wstage.g_slot[4].data_q[42]``
+at 324.9 ps at SS), while the flow times both corners in one session, where the
+constraints choose one reference register for both; three of the eleven buffers
+came from the repair after global routing. We take that difference for the cause but have not
+confirmed it.
 
 ``make check-scan`` on r31's routed netlist shifts every bit of every chain, with
 the padding chains in place. The floorplan and Vt checks pass (SLVT 5.46%,
