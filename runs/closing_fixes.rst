@@ -55,7 +55,9 @@ one 20 um short of the pin: the SRAM of bank 2 became the latest clk_core sink,
 414.5 ps at SS, and clk_core skew rose to 115.1 ps (setup) and 118.1 ps (hold),
 so that form was dropped. On r31 no clock pin of a register or SRAM reads over
 57.7 ps at TT by the router's extraction (``u_rob.gen_fifo[0].data[154]``); sign-off's
-clocks check, which reads this, has not run on r31 (below).
+clocks check, which reads this, has not run on r31 (below). The same measure on r14
+reads 72.6 ps at ``u_rob.gen_fifo[1].data[142]``, where sign-off read 70.86 ps, and finds
+the same 7 pins over 60 ps.
 
 Shift-mode hold
 ---------------
