@@ -13,9 +13,10 @@ latency, order, balance, backpressure, errors, ring, reset_alone, reset_min, clo
 counters, as *DSB testbench* describes them, and all eleven pass. The two Murphi models
 pass under ``make model``, and the first synthesis is recorded in ``runs/``. A row is
 covered once the checks that it names exist and pass, and open where one of them is still
-to come or does not pass yet. The layout checks refer to the routed layout r27 and its
-whole sign-off run (``runs/signoff.rst``); the clock-tree targets under R2 are still
-missed.
+to come or does not pass yet. The layout checks refer to the routed layout r31 and the sign-off checks run
+on it (``runs/closing_fixes.rst``), which are all but the timing audits, or to r27's
+whole sign-off run where r31 has not been judged (``runs/signoff.rst``); the clock-tree
+targets under R2 are still missed.
 
 
 First review
@@ -47,9 +48,10 @@ First review
      - Clock gates at the root (about 35 ps), divided trees balanced to clk_core, no
        test multiplexer on the divided clocks.
      - open: the clock-tree check (``make check-clock-tree``) on the routed layout
-       r27 reads 359.2 ps of clk_core insertion, 391.8 ps on clk_link, and 93.7 ps
-       on one clk_link hold pair at SS (r14: 449.4 ps, 435.8 ps and 103.1 ps of
-       clk_core skew); ``runs/clock_structure.rst``
+       r31 reads 385.2 ps of clk_core insertion and 355.4 ps on clk_link at SS, with
+       every skew within 80 ps (r27: 359.2 ps, 391.8 ps and 93.7 ps on one clk_link
+       hold pair; r14: 449.4 ps, 435.8 ps and 103.1 ps of clk_core skew);
+       ``runs/clock_structure.rst``, ``runs/closing_fixes.rst``
    * - R3
      - serious
      - With ``rst_n`` falling just before a clk_cmd rise and ``cmd_valid`` high,
@@ -149,9 +151,10 @@ First review
      - A ready input drives only its valid flop and a few read-pointer copies, and each
        512-bit output is a 2:1 multiplexer of a two-entry buffer.
      - covered by the backpressure run for the function, and by sign-off's
-       functional setup and hold at every corner on the routed layout r27
-       (``runs/signoff.rst``), which pass at the ready pins (+72.1 ps at SS behind
-       the ready input's port buffer)
+       functional setup and hold at every corner on the routed layouts r27
+       (``runs/signoff.rst``) and r31 (``runs/closing_fixes.rst``), which pass at
+       the ready pins (+72.1 ps at SS on r27 behind the ready input's port buffer;
+       on r31 every path passes, the worst, +2.1 ps, from a write data input)
    * - R13
      - moderate
      - Two 4 KB reads on flows A and B released interleaved make one tlast-ended packet
@@ -176,8 +179,8 @@ First review
      - M6 and M8 are both horizontal, so M8 supply pins meet M6 straps only where they
        overlap, and the IR check has no real path.
      - Vertical M7 straps between M6 and M8.
-     - covered by sign-off's IR check on the routed layout r27: 2.18% on VDD and
-       0.99% on VSS against 3%
+     - covered by sign-off's IR check on the routed layouts r27 and r31: 2.18% on
+       VDD and 0.99% on VSS against 3%
    * - R17
      - moderate
      - A completion from before an ``rst_n`` alone arrives after it and hits a reused
@@ -247,7 +250,7 @@ Second review
        read-pointer copies.
      - covered by the backpressure run, with random ready and valid gaps on every port
        and every beat checked once, and by sign-off's functional timing of the
-       routed layout r27, which passes at the ready pins
+       routed layouts r27 and r31, which passes at the ready pins
    * - S6
      - serious
      - A 128 KB read has 256 chunks, so its lookup leaves the flow's next sequence equal
