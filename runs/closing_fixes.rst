@@ -155,6 +155,14 @@ constraints choose one reference register for both; three of the eleven buffers
 came from the repair after global routing. We take that difference for the cause but have not
 confirmed it.
 
+A second sign-off run on r31 (``--only`` every check but slack, electrical, the four
+that read the timing audits, record, bench, coverage and mutants) passed lock, size,
+design, structure, equiv, lvs, grid, placement, crossings, drc, rtl, gatesim (22 of 22),
+parasitics, corners, macros, power (109.4 mW at TT, 69.9 mW in the macros, 8.5 mW in
+the clock tree), ir (VDD 2.18%, VSS 0.99%) and routing. goals passed its die area and
+aspect items and could not judge its three bench figures, since the bench group was
+left out of that run; frozen, antenna, rebuilt, levels and faults had nothing to judge.
+
 ``make check-scan`` on r31's routed netlist shifts every bit of every chain, with
 the padding chains in place. The floorplan and Vt checks pass (SLVT 5.46%,
 utilization 64.2%).
