@@ -1,8 +1,95 @@
 Sign-off of the routed layout
 =============================
 
-Closing run, r27
-----------------
+Second whole run on r27
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again from a clean checkout of commit
+76949cc, beside the build folder that held r27, so that the layout was reused. The
+target now runs the whole sign-off (``-j 6``) in one make slot and the project's own
+checks in a second. It started at 17:46 UTC.
+
+* The floorplan check failed at once: the checkout gave ``flow/scripts/write_views.tcl``
+  a newer date than ``placed.def``, so make placed the design again, deleted the saved
+  stage databases from the floorplan on, and stopped on a missing floorplan file.
+  ``final.def``, ``final.gds`` and the netlists, which sign-off and the other checks
+  read, were untouched. Commit c228fda makes synthesis and layout depend on checksums
+  of their inputs' content instead of their dates.
+* The other own checks passed as on the first run: scan, four-state reset, clocks, Vt,
+  the model check and the wrong-model check; the clock-tree check failed at SS with the
+  same figures (clk_core insertion 359.2 ps, clk_link hold skew 93.7 ps).
+* Sign-off judged 23 checks in 1 hour 24 minutes, with the same slack and electrical
+  figures as the first run; the pending rows then in place cover both.
+* Its timing audits ran one after the other: the functional one at SS from 19:14 to
+  20:47 (93 minutes), the shift one from 20:48.
+* At 21:23 the kernel's out-of-memory killer ended the sign-off process, which held
+  14.5 GB, while a CI rehearsal of another checkout synthesized and placed beside it.
+  The shift audit was then about three quarters through. So no verdict and no
+  ``runs/signoff.csv`` came from this run either. A whole run needs the machine to
+  itself.
+
+.. list-table:: second whole run on r27
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - not applicable: the configuration freezes nothing
+   * - lock
+     - not applicable: the clean checkout has no lock folder beside it, so nothing was compared
+   * - rebuilt
+     - not applicable: no [[rebuilt]] view is listed
+   * - size
+     - pass: 2 of 2 items passed
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - structure
+     - pass: 7 of 7 items passed
+   * - design
+     - pass: 14 of 14 items passed
+   * - bench
+     - pass: 15 of 15 items passed
+   * - placement
+     - pass: 4 of 4 items passed
+   * - coverage
+     - pass: 3 of 3 items passed
+   * - equiv
+     - pass: 6 of 6 items passed
+   * - grid
+     - pass: 7 of 7 items passed
+   * - gatesim
+     - pass: 22 of 22 items passed
+   * - rtl
+     - pass: 6 of 6 items passed
+   * - power
+     - pass: 4 of 4 items passed
+   * - crossings
+     - pass: 6 of 6 items passed
+   * - mutants
+     - pass: 2 of 2 items passed
+   * - drc
+     - pass: 3 of 3 items passed
+   * - ir
+     - pass: 2 of 2 items passed
+   * - lvs
+     - pass: 7 of 7 items passed
+   * - parasitics
+     - pass: 3 of 3 items passed
+   * - electrical
+     - open: 7 of 13 items passed; slew in each mode and corner, the same two pins as in the first run (451.8 and 413.7 ps at SS), listed
+   * - slack
+     - open: 41 of 42 items passed; hold/shift/FF: -0.013857 ns (at least 0), u_ring.link_acknowledge$_DFFE_PP_/QN to u_ring.u_acknowledge_sync.stage$_DFF_P_/D; 12 of 106030 endpoints miss, by 0.03733 ns in all (listed)
+   * - corners
+     - pass: 11 of 11 items passed
+   * - macros, routing
+     - not reached before the run ended
+   * - clocks, sdc, constrained, exceptions
+     - not judged: the timing audit of shift mode at SS was still running
+   * - levels, goals, faults, record
+     - not reached
+
+First whole run on r27
+----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
 50da6c4: synthesis, layout r27 to GDS on 8 threads and the views (15 minutes
