@@ -143,7 +143,7 @@ gds:
 
 # the whole sign-off on the final layout, best run in the background
 SIGNOFF_OUT ?= $(BUILD)/so-full
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-run
