@@ -195,3 +195,14 @@ FAIL: 2 misses``). Largest differences, model minus flat, over both conditions:
 
 The shift models of SS and FF pass too. No port's path touches an SRAM, so
 none of these figures is an estimate.
+
+Layout r31
+----------
+
+The package of r31 (``runs/closing_fixes.rst``) was built with ``make handoff
+DSB_WORK=build/r31 DSB_HANDOFF=build/handoff-r31`` at commit eed5fae, beside a
+running sign-off; its manifest names run r31 and that commit. ``make check-model`` passed
+all four model runs (SS and FF, both modes), the largest difference between model and
+flat timing over every port group and both conditions being 1.69 ps, and ``make
+check-model-fault`` failed the wrong model with its two expected misses. No whole
+sign-off has judged r31, so this package is not released.

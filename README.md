@@ -60,7 +60,7 @@ their figures are those of r27's whole run, on the same RTL and bench.
 | clk_link and clk_cmd rise with clk_core after reset and after scan shift | passes, on the RTL and on the routed netlist | bench run clocks, make check-clocks, sign-off gatesim on r31 |
 | scan: every chain shifts | 8 chains of 6,432 or 6,433 flops with 3 lockup latches, every bit checked on the routed netlist | make check-scan, r31 |
 | bench, coverage, mutants, equivalence | all pass; mutants caught 30 of 30 over all modules and 19 of 20 in control logic | sign-off bench, coverage, mutants (r27's whole run); equiv, rtl, gatesim (r31) |
-| timing models of the hand-off package | within 1.84 ps of flat timing at SS and FF on r27; not built for r31 | make check-model, r27 |
+| timing models of the hand-off package | within 1.69 ps of flat timing at SS and FF, both modes; the wrong model fails | make check-model and check-model-fault, r31 |
 | about 50,000 instances | 119,228 cells at RTL freeze (51,477 flops) | doc/spec.rst, RTL freeze |
 
 ## Open
@@ -80,9 +80,8 @@ their figures are those of r27's whole run, on the same RTL and bench.
   (runs/closing_fixes.rst).
 - Hold buffers: 35,822 on r31 (22,405 after the tree, 13,417 after global
   routing), 45,149 on r27, 33,962 on r14.
-- The hand-off package and its model check have run on r27 only
-  (runs/handoff.rst); `make handoff` builds it for whatever layout the build
-  folder holds.
+- The hand-off package builds and its model check passes on r31 as on r27
+  (runs/handoff.rst), but it is released only with a whole sign-off.
 - The instance count is 2.4 times the plan's estimate; runs/first_synthesis.rst
   gives the reasons.
 
