@@ -1048,11 +1048,17 @@ the same arrival within the 80 ps limit. Hold at coincident edges is repaired ag
 measured offset between the trees. The reorder macros' clock pins are balanced with the
 flops around them, which is an estimate until the macros have more than a typical model.
 
-On the closing layout r27, placed again with the balanced scan chains, clk_core insertion
-is 359.2 ps and clk_link 391.8 ps at SS, and one clk_link pair is 93.7 ps apart, behind a
-data gate that the builder moved 90 um from its register (``runs/clock_structure.rst``).
+On r27, placed again with the balanced scan chains, clk_core insertion is 359.2 ps and
+clk_link 391.8 ps at SS, and one clk_link pair is 93.7 ps apart, behind a data gate that
+the builder moved 90 um from its register (``runs/clock_structure.rst``). The closing
+layout r31 is placed once more, with the new ``scan_en`` tree, and moves the SRAM clock
+buffers towards their pins. Its skews all meet the limit at SS: clk_core 74.8 and 76.2 ps
+(setup and hold pairs), clk_link 58.3 and 66.8 ps. clk_core insertion grows to 385.2 ps and
+clk_link reads 355.4 ps (``runs/closing_fixes.rst``).
 
-The clk_core insertion target is missed by about 26 ps on r25 and 9 ps on r27. The latest registers are those of
+The clk_core insertion target is missed by about 26 ps on r25, 9 ps on r27 and 35 ps on
+r31. On r31 the latest register, ``u_xbar.gen_link[2].gen_entry[0].data[459]``, sits about
+157 ps below its crossbar entry gate. The latest registers are those of
 the crossbar entries between the reorder banks, behind their data clock gates. On
 estimated wires the tree reaches its registers between 296.5 and 331.5 ps, and the routed
 tree comes about 45 ps later, mostly in the leaf nets, half of whose wire the router puts
