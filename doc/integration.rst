@@ -10,9 +10,11 @@ test ports, and gives the two phase outputs. Ports, formats and registers are sp
 in *DSB interface*, and how the block is built in *DSB specification*. These notes cover
 what the chip has to provide around the block and what the hand-off package holds.
 
-Figures from the layout name the run that made them. Layout run r14 (flow of commit
-4e5faa9, RTL frozen at e27429a) is the routed layout of these notes. It is not signed
-off, and the README lists what is still open.
+Figures from the layout name the run that made them. Layout run r31 (flow of commit
+afb64a3, RTL frozen at e27429a) is the routed layout of these notes and of the hand-off
+package. Sign-off timing of r31 passes in both modes at every corner, with 2.1 ps of
+setup slack at SS and 5.8 ps of hold slack at worst. What stays open on it is listed
+under Known limits.
 
 
 Clocks
@@ -25,10 +27,10 @@ by two clock gates at the clk_core root and are not outputs.
 
 The timing models carry the block's clock tree as the latency from each clock pin to the
 registers, which the chip balances its partners' clocks against. The table gives it as
-the models do for an ideal transition at the pin, earliest and latest over all
-registers.
+the models do for a rising edge with an ideal transition at the pin, earliest and latest
+over all registers.
 
-.. list-table:: clock latency in the functional models, layout run r14 (ps)
+.. list-table:: clock latency in the functional models, layout run r31 (ps)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -40,19 +42,19 @@ registers.
      - FF early
      - FF late
    * - ``clk_core``
-     - 303.9
-     - 414.5
-     - 241.7
-     - 335.9
-     - 204.6
-     - 295.4
+     - 246.2
+     - 345.5
+     - 191.2
+     - 281.2
+     - 160.1
+     - 249.0
    * - ``clk_ring``
-     - 66.7
-     - 74.5
-     - 51.9
-     - 57.8
-     - 43.8
-     - 49.0
+     - 69.0
+     - 76.1
+     - 54.3
+     - 59.8
+     - 46.4
+     - 51.4
 
 Phase outputs
 -------------
@@ -190,7 +192,7 @@ The pin order places every port on the edge that faces its partner, each stream 
 together. West and east run from north to south, and north and south from west to east.
 Pins on the west and east edges are on M4 and pins on the north and south edges on M5.
 
-.. list-table:: pin order, layout run r14
+.. list-table:: pin order, layout run r31
    :header-rows: 1
    :widths: 12 60 14 14
 
@@ -228,15 +230,15 @@ Supplies and IR drop
 ====================
 
 VDD and VSS leave the block as horizontal M8 straps, 1.6 um wide on a 21.6 um pitch,
-which are its supply pins (14 of each in r14's LEF). The chip's grid drops onto them from
+which are its supply pins (13 of each in r31's LEF). The chip's grid drops onto them from
 M9. Inside, the cells' rails on M1 and M2 are strapped on M5 to M7, and the SRAMs' M4
 supply pins are reached by M5 straps over each macro.
 
-The static IR limit is 3% of 0.63 V per rail, 18.9 mV, for the chip as a whole. The
-block's sign-off judges its own drop with the feed points at the M8 pins. Since the
-drop in the chip's grid above them adds to it, the chip keeps what the block leaves.
+The static IR limit is 3% of the supply per rail, for the chip as a whole. The block's
+sign-off judges its own drop with the feed points at the M8 pins. Since the drop in the
+chip's grid above them adds to it, the chip keeps what the block leaves.
 
-.. list-table:: static IR drop, layout run r14, bench workload (107.0 mW)
+.. list-table:: static IR drop, layout run r31, bench workload (109.4 mW at TT)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -245,13 +247,17 @@ drop in the chip's grid above them adds to it, the chip keeps what the block lea
      - share of the 3% limit
      - left for the chip's grid
    * - VDD
-     - 2.18% (13.7 mV)
+     - 2.18% (15.3 mV)
      - 73%
-     - 0.82% (5.2 mV)
+     - 0.82%
    * - VSS
-     - 0.99% (6.2 mV)
+     - 0.99% (6.95 mV)
      - 33%
-     - 2.01% (12.7 mV)
+     - 2.01%
+
+Sign-off counts the drop against 0.7 V, the TT supply at which the workload's power is
+taken, so 2.18% reads as 15.3 mV. The worst points are at the read tag macros of link 2
+(VDD) and link 0 (VSS), in the middle of the south and north edges.
 
 The SRAMs draw 4 mW for each 256x256 macro and 0.5 mW for each other one in the IR run,
 35 mW in all, most of it in the eight reorder macros in the middle.
@@ -263,11 +269,11 @@ Routing layers and keep-outs
 Signals inside the block use M2 to M7 (M1 within the cells), with the clock trunks on M5
 and M6, and its supply grid reaches M8. The LEF obstructs M1 to M8 over the whole
 outline apart from the pins, so the chip routes over the block on M9 only and places
-nothing inside the outline (326.16 x 272.16 um in r14, a core of 321.84 x 267.84 um).
+nothing inside the outline (326.16 x 272.16 um in r31, a core of 321.84 x 267.84 um).
 
 The chip reaches the pins from outside the outline, on M4 at the west and east edges
 and on M5 at the north and south edges, and keeps those layers free of its own blockages
-in front of the edges. In r14 the pins stand 96 nm apart at the closest on the north and
+in front of the edges. In r31 the pins stand 96 nm apart at the closest on the north and
 south edges (every second M5 track), 240 nm on the west edge and 864 nm on the east
 edge. The port budgets assume that the partners' port registers sit near the edge that
 faces them.
@@ -334,7 +340,7 @@ every input, the same view at every corner. The block's constraints derate the m
 10% instead of 5%. Every figure that runs through a macro is an estimate: the block's
 paths into and out of them, the completion latency steps through the banks (*DSB
 specification*, section Completion latency), and the power and IR figures, which use
-the SRAM currents above. In r14 no port's path starts or ends at a macro, so the
+the SRAM currents above. In r31 no port's path starts or ends at a macro, so the
 figures of the timing models and of the model check below are not estimates. The check
 marks a port group with ``*`` should a layout bring such a path.
 
@@ -344,12 +350,16 @@ Hand-off package
 
 ``make handoff`` builds the package from the final layout of the flow's build folder
 (``DSB_WORK``, by default ``build/dsb``) into ``DSB_HANDOFF`` (by default
-``build/handoff``), in one command. It runs ``make views`` first, which writes the LEF,
-the netlists, the SPEF and the timing models in one layout-tool session for each corner
-and mode, each with only that corner's libraries loaded. Nothing of the package is
-committed. For run r14 the command was::
+``build/handoff``). It runs ``make views`` first, which writes the LEF, the netlists, the
+SPEF and the timing models in one layout-tool session for each corner and mode, each with
+only that corner's libraries loaded. Nothing of the package is committed.
 
-  make handoff DSB_WORK=build/r14
+``make signoff`` runs ``make handoff`` as soon as the GDS is written, so a sign-off run
+leaves its package in ``build/handoff``. The package of r31 was built that way, by a
+sign-off run whose final DEF in ``build/dsb`` is byte for byte r31's. On a finished
+layout the package can be rebuilt alone::
+
+  make handoff
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +392,11 @@ committed. For run r14 the command was::
      - each file with its SHA-256, the commit of the scripts and the layout run
 
 The manifest names the layout run by ``DSB_RUN``, which defaults to the name of the build
-folder (``r14`` above), and the commit by its hash, with a ``+`` after it when the work
-tree had changes. Its file lines are those of ``sha256sum``, so ``grep -v '^#'
-manifest.txt | sha256sum -c`` checks a copy of the package. ``make handoff`` fails when a view is missing or empty, when the LEF
-disagrees with the pin order or the die, or when the constraints do not read as below.
+folder, so the package of r31 names run ``dsb``. It names the commit by its hash, with a
+``+`` after it when the work tree had changes. Its file lines are those of ``sha256sum``,
+so ``grep -v '^#' manifest.txt | sha256sum -c`` checks a copy of the package. ``make
+handoff`` fails when a view is missing or empty, when the LEF disagrees with the pin order
+or the die, or when the constraints do not read as below.
 
 Timing models
 -------------
@@ -397,7 +408,8 @@ model's setup and hold figures already hold the block's 5% on-chip variation, an
 clock-to-output delays are nominal, so the chip's own cell derate applies to them (the
 hand-off constraints carry the block's 5%). No clock uncertainty is inside a model. The
 models are written with the layout tool timing the inputs of a gate one by one, as
-sign-off does, since together they gave up to 12.5 ps more hold at ``ring_in_data[61]``.
+sign-off does, since together they gave up to 12.5 ps more hold at ``ring_in_data[61]``
+on r14.
 
 Constraints for the chip
 ------------------------
@@ -437,7 +449,7 @@ registers it reaches, and no uncertainty, and compare setup and hold of every in
 the latest and earliest clock to output of every output. They do so with the ideal
 transition and 4 fF, the budgets' load, and again with 40 ps at the inputs and 20 fF on
 the outputs. The clock pins stay at an ideal transition, because the timer leaves the
-clock pin's transition out of a generated clock's latency (clk_link reads 89.0 to
+clock pin's transition out of a generated clock's latency (on r14, clk_link read 89.0 to
 105.4 ps at its gate output both at 0 and at 80 ps), while the models carry it. In
 shift mode the flat side leaves ``scan_en`` and ``test_mode`` free, because the timer
 passes no clock edge through a clock gate whose test enable is held at 1. The TT models
@@ -452,10 +464,11 @@ side has and the other lacks, on a port with an arc that it should not have (the
 missing file. It marks a port group with ``*`` where a port's path starts or ends at an
 SRAM, since its figures would then be estimates.
 
-On r14 and on the closing layout r27 every model of SS and FF passes (r27's figures are in ``runs/handoff.rst``). The table gives the largest difference, model minus flat, over
-both conditions for each port group of the functional models, in ps.
+On r31 every model of SS and FF passes, in both modes. The table gives the largest
+difference, model minus flat, over both conditions for each port group of the functional
+models, in ps.
 
-.. list-table:: model check of the functional models, layout run r14 (ps)
+.. list-table:: model check of the functional models, layout run r31 (ps)
    :header-rows: 1
    :widths: 32 10 15 15 14 14
 
@@ -467,95 +480,95 @@ both conditions for each port group of the functional models, in ps.
      - FF hold or earliest
    * - transport inputs, west
      - 515
-     - -0.11
-     - +0.19
-     - -0.07
-     - +0.05
+     - -0.20
+     - +0.18
+     - -0.10
+     - +0.11
    * - transport outputs, west
      - 524
-     - +1.14
-     - -0.68
-     - +0.75
-     - -0.37
+     - +1.15
+     - -0.58
+     - +0.63
+     - -0.38
    * - link 0 and 1 inputs, north
      - 1,044
-     - +0.26
      - +0.20
-     - -0.12
-     - +0.15
+     - +0.10
+     - +0.07
+     - +0.10
    * - link 0 and 1 outputs, north
      - 1,166
-     - +2.24
-     - -0.96
-     - +1.25
-     - -0.44
+     - +1.69
+     - -0.84
+     - +1.36
+     - -0.38
    * - link 2 and 3 inputs, south
      - 1,044
-     - -0.23
-     - +0.25
-     - -0.17
-     - +0.15
+     - -0.27
+     - +0.22
+     - -0.19
+     - +0.20
    * - link 2 and 3 outputs, south
      - 1,166
-     - +1.91
-     - -0.70
-     - +1.36
-     - -0.43
+     - +1.68
+     - -0.72
+     - +1.19
+     - -0.44
    * - command inputs, east
      - 129
-     - -0.05
-     - +0.07
-     - -1.13
-     - +0.05
+     - -0.07
+     - +0.10
+     - -1.07
+     - +0.04
    * - command output, east
      - 1
-     - +0.87
-     - -0.15
-     - +0.40
-     - -0.07
+     - +0.91
+     - -0.04
+     - +0.43
+     - -0.21
    * - ring inputs, east
      - 65
-     - +0.73
-     - -0.81
-     - +0.30
-     - -0.28
+     - +0.51
+     - -0.68
+     - +0.29
+     - -0.26
    * - ring outputs, east
      - 65
-     - -0.89
-     - -0.51
-     - -0.38
-     - -0.27
+     - -0.83
+     - -0.44
+     - -0.40
+     - -0.18
    * - phase outputs, east
      - 2
-     - +0.73
-     - -0.15
-     - +0.38
-     - -0.16
+     - +0.71
+     - -0.27
+     - +0.34
+     - -0.09
    * - scan inputs, east
      - 8
-     - +0.29
-     - -0.78
+     - +0.21
      - +0.13
-     - -0.28
+     - +0.06
+     - +0.07
    * - scan outputs, east
      - 8
-     - +1.28
-     - -0.90
-     - +0.62
-     - -0.50
+     - +0.65
+     - -0.51
+     - +0.41
+     - -0.27
 
-The resets, ``test_mode`` and ``scan_en`` have no arc in either. The shift models agree
-as closely, within 2.24 ps on the setup side and 0.96 ps on the hold side at SS, with the
-scan ports within 1.27 and 0.51 ps. No group touches an SRAM, so none of these figures
-is an estimate. The largest setup-side difference, +2.24 ps at ``lnk1_req_data[480]``
-with 20 fF, is the model's table between its load points. It is pessimistic, and it is
-the one figure over 2 ps.
+The resets, ``test_mode`` and ``scan_en`` have no arc in either mode, and the ring inputs
+have none in shift. The shift models agree as closely, within 1.69 ps on the setup side and
+0.84 ps on the hold side at SS, with the scan ports within 0.64 and 0.51 ps. No group
+touches an SRAM, so none of these figures is an estimate. The largest difference,
++1.69 ps at ``lnk1_req_data[468]`` with 40 ps and 20 fF, is a latest clock to output
+that the model gives later than the flat timing, so it errs on the safe side.
 
 The check was seen to fail on a wrong model. ``make check-model-fault`` copies the SS
 functional model with the hold of ``lnk2_cpl_valid`` raised by 3 ps and runs the model
-side on it against the same flat figures. The check read +3.00 ps at both conditions
-(273.85 ps against 270.85 ps flat with 4 fF) and ended in ``MODEL CHECK FAIL: 2 misses``,
-and the target passes only when exactly these two misses appear.
+side on it against the same flat figures. On r31 the check read +2.90 ps at both
+conditions (215.52 ps against 212.62 ps flat with 4 fF) and ended in ``MODEL CHECK FAIL:
+2 misses``. The target passes only when exactly these two misses appear.
 
 
 Known limits
@@ -572,10 +585,15 @@ Known limits
 - Commands are handled in order, so a write whose data have not yet arrived on
   ``trn_wr`` holds the reads behind it on its link. Queue managers issue reads ahead of
   writes where the read rate matters.
-- The block is not signed off. On r14, hold in shift mode misses by 76.3 ps at SS (62.1
-  ps at FF) at the ring chain's scan flops, and ``trn_rd_tready`` and ``scan_out[7]``
-  meet logic with no port buffer (``signoff/pending``).
-- The scan chains follow the clock domains and are unequal, from 160 to 9,369 flops in
-  r14.
+- clk_core's insertion delay on r31 is 385.2 ps at SS by our clock-tree check (``make
+  check-clock-tree``, late arrivals with the derates), against its limit of 350 ps. The
+  latest registers sit behind the crossbar entry gates. This is the one open miss of the
+  block's own checks (``signoff/pending``), and the chip sees the tree only as the model
+  latencies under Clocks.
+- Setup at SS keeps only 2.1 ps on r31, at the write data inputs (``trn_wr_tdata[498]``),
+  whose paths carry the functional hold padding. The chip must deliver these inputs
+  within their 612 ps outside delay, because the block has almost nothing to spare.
+- The SRAM figures rest on typical-only views, so the paths through the macros, the
+  completion latency steps and the power and IR figures are estimates (see SRAMs).
 - The models tie the link and command ports to ``clk_core``, so the chip adds the
   multicycle paths described under Phase outputs.
