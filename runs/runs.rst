@@ -301,14 +301,14 @@ router's violations. Area is the standard-cell area that the flow reports
      - 64%
      - closing fixes
    * - r31
-     - final DEF and GDS (r29's placement, commit afb64a3: shift hold padding); sign-off without the timing audits
+     - final DEF and GDS (r29's placement, commit afb64a3: shift hold padding); whole sign-off, rebuilt byte for byte by ``make signoff`` at d619335
      - +2.1 ps (sign-off, SS)
      - 0
      - +5.8 ps (sign-off, func FF and shift FF)
      - 198 tracks (from 11,164)
      - 0
      - 64.2%
-     - closing fixes
+     - closing fixes, sign-off
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -345,3 +345,8 @@ afresh; r30 and r31 reuse r29's placement and redo the clock tree and the later 
 r29's placed DEF equals r31's byte for byte, and r31 is the flow of commit afb64a3. Their
 WNS and hold are sign-off's where marked, else the last figures of the repair on the
 router's extraction; DRC is the router's count after its last round.
+
+``make signoff`` from a clean checkout of commit d619335 built r31 again from r27's
+synthesized netlist (its inputs unchanged since) in 15 minutes on 8 threads, with placed
+and final DEF byte for byte equal to r31's, and its whole sign-off judged it
+(``runs/signoff.rst``); r31's WNS and hold are that run's.

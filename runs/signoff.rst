@@ -1,6 +1,152 @@
 Sign-off of the routed layout
 =============================
 
+Whole run on r31
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit d619335, with
+the machine to itself, from 23:11 UTC. The build folder held only the synthesized
+netlist of r27's run, whose inputs' checksum equals the checkout's (no synthesis input
+has changed since commit 50da6c4), so make placed, routed and padded the design afresh
+on 8 threads. That took 15 minutes, and the final DEF came out byte for byte equal to
+r31's (placed DEF too). The hand-off package followed in 5 minutes, and the whole
+sign-off then ran at ``-j 6`` beside the project's own checks::
+
+  signoff run signoff/dsb.toml -j 6 --out build/so-full --record
+
+The sign-off ended at 04:57 UTC after 5 hours 26 minutes, in **SIGNOFF PASS**: 27 checks
+passed, and lock, frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge (record wrote its 18 figures to ``runs/signoff.csv``). Its two timing audits ran
+one after the other, shift at SS from 01:06 to 02:47 and functional at SS from 02:47 to
+04:44. The sign-off process held about 14.5 GB throughout and each audit about 4.5 GB.
+Its last lines::
+
+  PASS  slack        42 of 42 items passed, 5678 s
+  PASS  clocks       19 of 19 items passed, 18713 s
+  PASS  sdc          21 of 21 items passed, 18718 s
+  PASS  routing      5 of 5 items passed, 19597 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dsb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: whole run on r31
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - not applicable: the clean checkout has no lock folder beside it, so nothing was compared
+   * - design
+     - pass: 14 of 14 items passed
+   * - bench
+     - pass: 15 of 15 items passed
+   * - coverage
+     - pass: 3 of 3 items passed
+   * - mutants
+     - pass: 2 of 2 items passed; 30 of 30 over all modules, 19 of 20 in control logic (survivor 94, tb/README.rst)
+   * - gatesim
+     - pass: 22 of 22 items passed
+   * - size
+     - pass: 2 of 2 items passed
+   * - equiv
+     - pass: 6 of 6 items passed
+   * - rtl
+     - pass: 6 of 6 items passed
+   * - structure
+     - pass: 7 of 7 items passed
+   * - crossings
+     - pass: 6 of 6 items passed
+   * - frozen
+     - not applicable: the configuration freezes nothing
+   * - placement
+     - pass: 4 of 4 items passed
+   * - macros
+     - pass: 19 of 19 items passed
+   * - grid
+     - pass: 7 of 7 items passed
+   * - routing
+     - pass: 5 of 5 items passed
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - power
+     - pass: 4 of 4 items passed; 109.4 mW at TT on the workload, 69.9 mW in the macros, 8.5 mW in the clock tree
+   * - ir
+     - pass: 2 of 2 items passed; VDD 2.18%, VSS 0.99%
+   * - drc
+     - pass: 3 of 3 items passed
+   * - lvs
+     - pass: 7 of 7 items passed
+   * - corners
+     - pass: 11 of 11 items passed
+   * - parasitics
+     - pass: 3 of 3 items passed
+   * - slack
+     - pass: 42 of 42 items passed; setup +2.1 ps at SS (``trn_wr_tdata[498]``), hold +5.8 ps at FF in both modes
+   * - clocks
+     - pass: 19 of 19 items passed; worst clock pin slew at TT 56.4 ps (limit 60 ps), port register skew within its limit for every clock
+   * - electrical
+     - pass: 13 of 13 items passed
+   * - sdc
+     - pass: 21 of 21 items passed
+   * - constrained
+     - pass: 19 of 19 items passed
+   * - exceptions
+     - pass: 3 of 3 items passed
+   * - rebuilt
+     - not applicable: no [[rebuilt]] view is listed
+   * - levels
+     - not applicable: no macro is a hardened block with a gds and no netlist
+   * - goals
+     - pass: 6 of 6 items passed; 68 GB/s read and write, 9 cycles of completion latency, die 88,768 um2 at 1.1984:1
+   * - faults
+     - not applicable: no [[fault]] is listed for this run
+   * - record
+     - not applicable: 18 figures were written to runs/signoff.csv, not compared
+
+The project's own checks, from the same run (``build/verdicts.txt``)::
+
+  check-floorplan: pass
+  check-scan: pass
+  check-reset-x: pass
+  check-clocks: pass
+  check-vt: pass
+  check-clock-tree: FAIL
+  check-model: pass
+  check-model-fault: pass
+  signoff-run: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r31
+   * - ``make check-floorplan``
+     - pass: core fixed at 321.84 x 267.84 um, eight chains of 6,432 or 6,433 flops with
+       3 lockup latches, ``scan_en`` tree of 675 buffers, up to 28 deep, worst placed
+       SE slew 181.7 ps
+   * - ``make check-scan``
+     - pass: every bit of the eight chains checked on the routed netlist (12,866 shift
+       cycles)
+   * - ``make check-reset-x``
+     - pass: control outputs known for 400 clk_core cycles after reset
+   * - ``make check-clocks``
+     - pass: 229 clk_link and 197 clk_cmd rises, each with clk_core
+   * - ``make check-vt``
+     - pass: SLVT 5.46% of cells, utilization 64.2%
+   * - ``make check-clock-tree``
+     - fail at SS (func and shift): clk_core insertion 385.2 ps against 350 ps at
+       ``u_xbar.gen_link[2].gen_entry[0].data[459]``; every skew within its limit
+       (clk_core 74.8 and 76.2 ps, clk_link 58.3 and 66.8 ps); pass at TT and FF
+   * - ``make check-model``
+     - pass at SS and FF in both modes, within 1.69 ps of flat timing
+   * - ``make check-model-fault``
+     - pass: the model with 3 ps more hold at ``lnk2_cpl_valid`` fails with exactly two
+       misses (+2.90 ps)
+
+``make signoff`` therefore ended with an error, since one of its nine verdicts failed. The
+design is not signed off: sign-off passes, and the project's clock-tree check still
+misses clk_core insertion at SS, which stays in ``signoff/pending``.
+
 Second whole run on r27
 -----------------------
 

@@ -10,78 +10,66 @@ reorder buffer. It is hardened flat in ASAP7 at clk_core = 1,062.5 MHz (SS,
 
 <img src="runs/final.png" alt="routed layout, run r31" width="420">
 
-The design is **not signed off**, and no release has been made: no whole
-sign-off has reached its verdict at this size. Two whole runs on routed layout
-r27 judged 17 and 23 checks (runs/signoff.rst); the first was stopped, and the
-second was ended by the machine's out-of-memory killer while its second timing
-audit ran. Since then the flow carries the closing fixes of runs r28 to r31
-(runs/closing_fixes.rst): a `scan_en` tree that goes round the macros, SRAM
-clock buffers nearer their pins, and shift-mode hold padding on the routed
-design. Layout r31, which this flow builds, passes every sign-off check that
-has been run on it (all but clocks, sdc, constrained, exceptions and record,
-whose timing audits only a whole run makes, about an hour and a half each
-here, one after the other; goals judged only its outline items, as that run
-left the bench out). Our clock-tree check misses clk_core insertion at
-SS (385.2 ps against 350 ps). Every open item stands in signoff/pending. The
-RTL is frozen at commit e27429a (119,228 cells); the outline is fixed at
-321.84 x 267.84 um of core (die 326.16 x 272.16 um); see doc/spec.rst,
-section RTL freeze.
+The design is **not signed off**. The whole sign-off of layout r31, made by
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit d619335,
+ended in SIGNOFF PASS, with 27 checks passed and the rest having nothing to
+judge (runs/signoff.rst). Every project check passed but one, and so
+`make signoff` failed: our clock-tree check misses clk_core insertion at SS, 385.2 ps against 350 ps.
+Three clock structures have missed that target (runs/clock_structure.rst), so
+it stands in signoff/pending with its figure and cause, and release 1.0
+(doc/release-1.0.rst) is this layout and its hand-off package. The RTL is
+frozen at commit e27429a (119,228 cells); the outline is fixed at
+321.84 x 267.84 um of core (die 326.16 x 272.16 um); see doc/spec.rst, section
+RTL freeze.
 
 ## Targets and results
 
-The routed figures are layout run r31: r27's synthesized netlist, placed,
-routed and padded by the flow of commit afb64a3 on 8 threads (the hooks moved
-to tools/ later, unchanged), and judged by
-`signoff run signoff/dsb.toml -D work=build/r31 --only ...` in two runs (slack
-and electrical; every other check but clocks, sdc, constrained, exceptions,
-record, bench, coverage and mutants), the early run on its placed layout, and
-the project's own checks. Bench, coverage and mutants do not read the layout:
-their figures are those of r27's whole run, on the same RTL and bench.
+Every figure below comes from that run: layout r31 rebuilt by the flow of commit
+d619335 on 8 threads from r27's synthesized netlist, whose inputs are unchanged (final DEF byte for byte equal to r31's), the whole
+sign-off (`signoff run signoff/dsb.toml -j 6 --out build/so-full --record`,
+whose figures are in runs/signoff.csv) and the project's own checks that
+`make signoff` runs beside it.
 
 | target (specification) | measured | source |
 |---|---|---|
-| clk_core 1,062.5 MHz at SS with OCV and 3% uncertainty | setup +2.1 ps worst (clk_core, at `trn_wr_tdata[498]`) | sign-off slack, func SS, r31 |
-| hold at FF | +5.8 ps worst, functional and shift mode | sign-off slack, r31 |
-| both modes timed | functional and shift mode pass setup and hold at SS, TT and FF | sign-off slack, r31 |
-| slew, load and port buffers | no pin over a limit; every port buffered | sign-off electrical, r31 |
-| skew 80 ps within each clock and across clk_core, clk_link, clk_cmd | clk_core 74.8 / 76.2 ps, clk_link 58.3 / 66.8 ps (setup / hold pairs, SS); all pass at TT and FF | make check-clock-tree, r31 |
-| insertion 350 ps (clk_core), 420 ps through the divider | clk_core 385.2 ps (missed), clk_link 355.4 ps at SS | make check-clock-tree, r31 |
-| clock pin slew 60 ps at TT | 57.7 ps worst on the router's extraction | own timing, r31 (runs/closing_fixes.rst); sign-off clocks not run |
-| static IR 3% per rail | VDD 2.18%, VSS 0.99% | sign-off ir, r31 |
-| power (no target) | 109.4 mW on the bench's workload at TT, 69.9 mW of it in the macros and 8.5 mW in the clock tree | sign-off power, r31 (estimate: typical-only SRAM views) |
-| signals on M1 to M7, routed clean | 0 detailed-route violations; DRC, LVS and grid pass | sign-off drc, lvs, grid, r31 |
-| SLVT at most 35% of cells | 5.46% | make check-vt, r31 |
-| starting utilization 53%, outline 1.2:1, fixed at RTL freeze | 53.1% at the start, core 321.84 x 267.84 um, die 88,768 um2 at 1.198:1; 64.2% routed | make check-floorplan and make check-vt, r31 |
-| read rate, 512-bit beat per clk_core cycle (68 GB/s) | 68.00 GB/s | bench run workload, sign-off bench, r27's whole run |
-| write rate, commands of at most WR_STAGE_DEPTH chunks over four links (68 GB/s) | 68.00 GB/s | bench run workload, sign-off bench, r27's whole run |
-| 4 KB write commands (informational) | 26.88 GB/s | bench run workload, sign-off bench, r27's whole run |
-| completion latency, no contention, at most 10 clk_core cycles | 9 | bench run latency, sign-off bench, r27's whole run |
+| clk_core 1,062.5 MHz at SS with OCV and 3% uncertainty | setup +2.1 ps worst (clk_core, at `trn_wr_tdata[498]`) | sign-off slack, func SS |
+| hold at FF | +5.8 ps worst, functional and shift mode | sign-off slack |
+| both modes timed | functional and shift mode pass setup and hold at SS, TT and FF | sign-off slack |
+| slew, load and port buffers | no pin over a limit; every port buffered | sign-off electrical |
+| clocks propagated, sharp edges, port registers near the mean arrival | pass: worst clock pin slew at TT 56.4 ps against 60 ps, port registers within their skew limits | sign-off clocks |
+| constraints no easier than the specification, nothing unconstrained, exceptions with reasons | all three pass | sign-off sdc, constrained, exceptions |
+| skew 80 ps within each clock and across clk_core, clk_link, clk_cmd | clk_core 74.8 / 76.2 ps, clk_link 58.3 / 66.8 ps (setup / hold pairs, SS); all pass at TT and FF | make check-clock-tree |
+| insertion 350 ps (clk_core), 420 ps through the divider | clk_core 385.2 ps (missed), clk_link 355.4 ps and clk_cmd 315.3 ps at SS | make check-clock-tree |
+| static IR 3% per rail | VDD 2.18%, VSS 0.99% | sign-off ir |
+| power (no target) | 109.4 mW on the bench's workload at TT, 69.9 mW of it in the macros and 8.5 mW in the clock tree | sign-off power (estimate: typical-only SRAM views) |
+| signals on M1 to M7, routed clean | DRC, LVS, grid and routing pass | sign-off drc, lvs, grid, routing |
+| SLVT at most 35% of cells | 5.46% | make check-vt |
+| starting utilization 53%, outline 1.2:1, fixed at RTL freeze | core 321.84 x 267.84 um, die 88,768 um2 at 1.198:1; 64.2% routed | make check-floorplan, check-vt, sign-off goals |
+| read rate, 512-bit beat per clk_core cycle (68 GB/s) | 68.00 GB/s | bench run workload, sign-off bench |
+| write rate, commands of at most WR_STAGE_DEPTH chunks over four links (68 GB/s) | 68.00 GB/s | bench run workload, sign-off bench |
+| completion latency, no contention, at most 10 clk_core cycles | 9 | bench run latency, sign-off bench |
 | release check and head advance in one clk_core cycle | no gap between back-to-back single-beat chunks | assertion in dsb_rob and bench run order |
-| clk_link and clk_cmd rise with clk_core after reset and after scan shift | passes, on the RTL and on the routed netlist | bench run clocks, make check-clocks, sign-off gatesim on r31 |
-| scan: every chain shifts | 8 chains of 6,432 or 6,433 flops with 3 lockup latches, every bit checked on the routed netlist | make check-scan, r31 |
-| bench, coverage, mutants, equivalence | all pass; mutants caught 30 of 30 over all modules and 19 of 20 in control logic | sign-off bench, coverage, mutants (r27's whole run); equiv, rtl, gatesim (r31) |
-| timing models of the hand-off package | within 1.69 ps of flat timing at SS and FF, both modes; the wrong model fails | make check-model and check-model-fault, r31 |
+| clk_link and clk_cmd rise with clk_core after reset and after scan shift | passes, on the RTL and on the routed netlist | bench run clocks, make check-clocks, sign-off gatesim |
+| scan: every chain shifts | 8 chains of 6,432 or 6,433 flops with 3 lockup latches, every bit checked on the routed netlist | make check-scan |
+| bench, coverage, mutants, equivalence | all pass; mutants caught 30 of 30 over all modules and 19 of 20 in control logic; lines 100%, branches 98.6% | sign-off bench, coverage, mutants, equiv, rtl, gatesim |
+| timing models of the hand-off package | within 1.69 ps of flat timing at SS and FF, both modes; the wrong model fails | make check-model and check-model-fault |
 | about 50,000 instances | 119,228 cells at RTL freeze (51,477 flops) | doc/spec.rst, RTL freeze |
 
 ## Open
 
-- No whole sign-off has judged r31: clocks, sdc, constrained, exceptions and
-  the record wait for one. The early run on r31's placed layout passes sdc,
-  constrained and exceptions. A whole run takes five to six hours here and its
-  sign-off process alone grows to about 15 GB: start it first thing
-  (`make signoff SIGNOFF_ARGS=--record`) with the machine to itself.
 - clk_core insertion at SS: 385.2 ps on r31 (359.2 ps on r27) against
-  350 ps, behind the crossbar entry gates, which the tree builder moves
-  towards the middle of the core; the clock structure and its three tried
-  forms are in runs/clock_structure.rst and the figure is derived in
-  doc/spec.rst, section Clock tree.
+  350 ps, behind the crossbar entry gates, whose subtrees take about 157 ps.
+  The clock structure and its three tried forms are in
+  runs/clock_structure.rst, and the figure is derived in doc/spec.rst, section
+  Clock tree. Reaching 350 ps would take fewer gate levels in the clock path,
+  which is an RTL change.
 - Setup at SS keeps only 2.1 ps on r31, at the write data inputs, whose hold
   padding from the flow's two-corner timing exceeds what FF alone asks for
   (runs/closing_fixes.rst).
 - Hold buffers: 35,822 on r31 (22,405 after the tree, 13,417 after global
   routing), 45,149 on r27, 33,962 on r14.
-- The hand-off package builds and its model check passes on r31 as on r27
-  (runs/handoff.rst), but it is released only with a whole sign-off.
+- A whole run takes about five hours here, and its sign-off process alone
+  grows to about 15 GB: give it the machine to itself.
 - The instance count is 2.4 times the plan's estimate; runs/first_synthesis.rst
   gives the reasons.
 
