@@ -112,6 +112,7 @@ package dsb_ref_pkg;
     int cpl_beats;
     longint last_cpl_cycle;
     longint first_out_cycle;
+    realtime first_out_time;
     bit latency_measured;
 
     // write side
@@ -137,6 +138,7 @@ package dsb_ref_pkg;
       latency_measured = 0;
       last_cpl_cycle = -1;
       first_out_cycle = -1;
+      first_out_time = -1.0;
     endfunction
   endclass
 
@@ -590,7 +592,10 @@ package dsb_ref_pkg;
         read_current = k;
       end
       beat = k.beats_out;
-      if (beat == 0) k.first_out_cycle = cycle;
+      if (beat == 0) begin
+        k.first_out_cycle = cycle;
+        k.first_out_time = $realtime;
+      end
       if (user !== k.error)
         fail($sformatf("trn_rd: flow %0d chunk %h beat %0d tuser %b, expected %b", k.flow, k.address, beat,
                        user, k.error));

@@ -104,3 +104,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0, 5]
 output_ns = [0, 5]
+
+# faults that the bench's own checks must catch
+[[fault]]
+patch = "tests/faults/tag_byte.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_answer_early.patch"
+fails = "bench"

@@ -77,8 +77,6 @@ package dsb_bench_pkg;
     bit interleave;
     bit reverse;
     bit hold;
-    bit check_lowest_tag;
-    int lowest_tag_window;
 
     // faults to apply to the next read request at an address
     cpl_fault_e fault_plan[logic [63:0]];
@@ -102,8 +100,21 @@ package dsb_bench_pkg;
     dsb_cpl_job strays[$];
     int stray_beats;
     bit tag_busy[64];
-    longint tag_free_cycle[64];
     int tags_in_use;
+
+    // When the block has surely freed a closed tag: by the next completion
+    // beat it takes, since its pin register takes a beat only once the one
+    // before has been handled, or by the first trn_rd beat of the closed
+    // chunk. A read request was allocated after its command was accepted
+    // and after the request beat two before it left, since the request
+    // buffer has two entries.
+    bit free_known[64];
+    realtime free_by[64];
+    dsb_chunk closed_chunk[64];
+    int closes_unbounded[$];
+    realtime beat_before_last;
+    realtime last_beat;
+    int issued_tags[$];
     longint idle_since;
     dsb_latency_bounds latency;
     int beats_taken;
@@ -143,8 +154,6 @@ package dsb_bench_pkg;
       interleave = 0;
       reverse = 0;
       hold = 0;
-      check_lowest_tag = 0;
-      lowest_tag_window = 48;
       latency = new();
       beats_taken = 0;
       closes = 0;
@@ -161,8 +170,14 @@ package dsb_bench_pkg;
       stray_beats = 0;
       foreach (tag_busy[t]) begin
         tag_busy[t] = 0;
-        tag_free_cycle[t] = link_cycle - 1000;
+        free_known[t] = 1;
+        free_by[t] = $realtime;
+        closed_chunk[t] = null;
       end
+      closes_unbounded.delete();
+      beat_before_last = $realtime;
+      last_beat = $realtime;
+      issued_tags.delete();
       tags_in_use = 0;
       idle_since = link_cycle;
       latency = new();
@@ -239,9 +254,17 @@ package dsb_bench_pkg;
       end
       if (!after_reset && write_open && req_ready && req_valid !== 1'b1)
         model.fail($sformatf("link %0d: gap inside a write request with req_ready high", id));
+      if (running && req_valid === 1'b1 && req_header[67] === 1'b0 && !(previous_valid && !previous_taken) &&
+          tag_busy[req_header[66:61]])
+        model.fail($sformatf("link %0d: read request with tag %0d while the tag awaits its completion", id,
+                             req_header[66:61]));
 
       taken = (req_valid === 1'b1) && req_ready && running;
-      if (taken) request_taken(req_header, req_data, req_last, link_cycle, core_edge);
+      if (taken) begin
+        request_taken(req_header, req_data, req_last, link_cycle, core_edge);
+        beat_before_last = last_beat;
+        last_beat = $realtime;
+      end
       previous_valid = (req_valid === 1'b1);
       previous_taken = taken;
       previous_header = req_header;
@@ -283,14 +306,18 @@ package dsb_bench_pkg;
       if (k == null) return;
       if (tag_busy[k.tag]) begin
         model.fail($sformatf("link %0d: read tag %0d reused while in use", id, k.tag));
-      end else if (check_lowest_tag) begin
+      end else begin
+        realtime allocated_after;
+        allocated_after = model.commands[k.command_index].accept_time;
+        if (beat_before_last > allocated_after) allocated_after = beat_before_last;
         for (int t = 0; t < k.tag; t++) begin
-          if (!tag_busy[t] && link_cycle - tag_free_cycle[t] > lowest_tag_window) begin
+          if (!tag_busy[t] && freed_by(t, allocated_after)) begin
             model.fail($sformatf("link %0d: read tag %0d taken while tag %0d was free", id, k.tag, t));
             break;
           end
         end
       end
+      issued_tags.push_back(k.tag);
       if (tags_in_use == 0) latency.idle(int'(link_cycle - idle_since));
       tag_busy[k.tag] = 1;
       tags_in_use++;
@@ -322,11 +349,24 @@ package dsb_bench_pkg;
       end
     endfunction
 
+    function bit freed_by(int tag, realtime when);
+      if (free_known[tag] && free_by[tag] <= when) return 1;
+      if (closed_chunk[tag] != null && closed_chunk[tag].first_out_time >= 0.0 &&
+          closed_chunk[tag].first_out_time <= when)
+        return 1;
+      return 0;
+    endfunction
+
     function void completion_taken(longint link_cycle, longint core_edge);
       dsb_cpl_job j;
       bit closing;
       j = cpl_job;
       beats_taken++;
+      foreach (closes_unbounded[i]) begin
+        free_known[closes_unbounded[i]] = 1;
+        free_by[closes_unbounded[i]] = $realtime;
+      end
+      closes_unbounded.delete();
       if (j.stray) begin
         model.cnt_cpl_unknown[id]++;
         return;
@@ -336,7 +376,9 @@ package dsb_bench_pkg;
         this.closes++;
         last_close_edge = core_edge;
         tag_busy[j.tag] = 0;
-        tag_free_cycle[j.tag] = link_cycle;
+        free_known[j.tag] = 0;
+        closed_chunk[j.tag] = j.chunk;
+        closes_unbounded.push_back(j.tag);
         tags_in_use--;
         count_overtakes(j.chunk);
         foreach (wait_for[a]) if (wait_for[a] == j.chunk.address) pass_from[a] = link_cycle + wait_cycles[a];

@@ -625,6 +625,8 @@ module dsb_tb;
   bit access_pending = 1'b0;
   logic [63:0] access_request = '0;
   longint access_edge = 0;
+  realtime access_time = 0.0;
+  realtime slot_time = 0.0;
   logic [63:0] maybe_requests [$];
   longint maybe_until = 0;
   longint busy_allowed_until = 0;
@@ -668,6 +670,23 @@ module dsb_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // The answer registers load while the ring side sees the acknowledge, which
+  // clk_link raises only as the access ends and drops only once the request
+  // has fallen, and the answer leaves once the acknowledge has fallen again.
+  // That takes two passes through each side's two-flop synchronizer, at
+  // least one cycle of its clock each. The ring side drops its request a
+  // cycle after the rise and sends a cycle after the fall. The clk_link side
+  // takes five cycles to start the access, carry it out in the balancer,
+  // acknowledge it and drop the acknowledge. The bench sees the answer at the
+  // next sample.
+  function automatic void check_handshake(logic [63:0] answer);
+    real shortest;
+    shortest = 5.0 * ring_period + 7.0 * 2.0 * core_period;
+    if ($realtime - access_time < shortest * 1ns)
+      fail($sformatf("ring: answer %h %0.1f ns after its request, before the handshake could finish (%0.1f ns)",
+                     answer, ($realtime - access_time) / 1ns, shortest));
   endfunction
 
   function automatic void deliver_answer(logic [63:0] answer, longint edge_now);
@@ -735,6 +754,7 @@ module dsb_tb;
             access_pending = 1'b1;
             access_request = slot_request;
             access_edge = edge_now - 1;
+            access_time = slot_time;
           end
         end
         SLOT_LOOSE: begin
@@ -743,6 +763,7 @@ module dsb_tb;
               deliver_answer(out, edge_now);
             end else if (access_pending && answer_matches(access_request, out)) begin
               access_pending = 1'b0;
+              check_handshake(out);
               deliver_answer(out, edge_now);
             end
           end
@@ -751,6 +772,7 @@ module dsb_tb;
           if (out_valid) begin
             if (access_pending && answer_matches(access_request, out)) begin
               access_pending = 1'b0;
+              check_handshake(out);
               deliver_answer(out, edge_now);
             end else if (take_maybe_answer(out)) begin
               deliver_answer(out, edge_now);
@@ -785,6 +807,7 @@ module dsb_tb;
         slot_message = m;
       end else if (m[55:52] == OP_WRITE || m[55:52] == OP_READ) begin
         slot_request = m;
+        slot_time = $realtime;
         if (!model.register_exists(m[51:40]) || (m[55:52] == OP_WRITE && !model.register_writable(m[51:40]))) begin
           slot_kind = SLOT_EXACT;
           slot_message = ring_message(m[59:56], NODE_ID, OP_ERROR, m[51:40], 40'd0);
@@ -798,6 +821,7 @@ module dsb_tb;
           access_pending = 1'b1;
           access_request = m;
           access_edge = edge_now;
+          access_time = $realtime;
         end
       end
     end else if (ring_presenting && edge_now <= loose_until) begin
@@ -1285,7 +1309,6 @@ module dsb_tb;
     power_on();
     for (int t = 0; t < 4; t++) steer_tenant(t, t);
     set_links(100, 100, 1, 1, 0);
-    for (int n = 0; n < 4; n++) link[n].check_lowest_tag = 1'b1;
     rd_ready_percent = 100;
     measure_latency = 1'b1;
     for (int i = 0; i < 48; i++) begin
@@ -2069,7 +2092,6 @@ module dsb_tb;
       count = 140;
       steer_tenant(12 + n, n);
       set_links(100, 100, 2, 6, 0);
-      link[n].check_lowest_tag = 1'b1;
       rd_ready_percent = 0;
       link[n].hold = 1'b1;
       beats_before = rd_beats_taken;
@@ -2106,13 +2128,54 @@ module dsb_tb;
       wait_idle(8000, $sformatf("reads from a full reorder buffer on link %0d", n));
       if (rd_beats_taken - beats_before != count)
         fail($sformatf("%0d trn_rd beats for %0d single-beat reads", rd_beats_taken - beats_before, count));
-      link[n].check_lowest_tag = 1'b0;
     end
   endtask
 
-  // With all 64 tags of a link in use, the host answers a random set of
-  // them, and as many new reads then follow. They must take exactly the
-  // freed tags, lowest first.
+  // Answers the held reads of the given tags on link n, newest first, and
+  // then sends as many reads, which must take exactly those tags, lowest
+  // first.
+  task automatic reuse_tags(int n, int tags[$], ref int flow, input string what);
+    int waited;
+    int sorted[$];
+    int issued;
+    sorted = tags;
+    sorted.sort();
+    foreach (link[n].jobs[i])
+      if (link[n].jobs[i].tag inside {tags}) link[n].hold_pass[link[n].jobs[i].chunk.address] = 1'b1;
+    waited = 0;
+    while (link[n].jobs.size() > 64 - tags.size() && waited < 2000) begin
+      @(core_sample);
+      waited++;
+    end
+    if (link[n].jobs.size() > 64 - tags.size())
+      fail($sformatf("link %0d: %0d of %0d answered tags closed", n, 64 - link[n].jobs.size(), tags.size()));
+
+    // past the freed chunks' trn_rd beats, so that the block has surely freed them
+    wait_core(24);
+    issued = link[n].issued_tags.size();
+    foreach (tags[i]) begin
+      send_read(12 + n, 100 + flow % 120, allocate(64), 64);
+      flow++;
+    end
+    wait_jobs(n, 64);
+    foreach (sorted[i]) begin
+      if (issued + i >= link[n].issued_tags.size() || link[n].issued_tags[issued + i] != sorted[i]) begin
+        fail($sformatf("link %0d, %s: read %0d after the answers took tag %0d, expected %0d", n, what, i,
+                       (issued + i < link[n].issued_tags.size()) ? link[n].issued_tags[issued + i] : -1,
+                       sorted[i]));
+        break;
+      end
+    end
+  endtask
+
+  // With all 64 tags of a link in use, the host answers chosen tags, and as
+  // many new reads then follow. Byte by byte, one tag of byte b is answered
+  // with byte b + 1 still full and a tag of byte b + 2 answered first, so
+  // that a read taking a tag from the wrong byte of the tag map takes one in
+  // use or a higher free one. Random sets of tags follow. The first 64 reads
+  // are of 2 to 8 beats, so every tag counts its beats and keeps its size in
+  // the tag memory. Three bursts of eight quick reads on tags 0 to 7 then
+  // renew the latency average before the link's registers are read.
   task automatic tag_patterns();
     int flow;
     flow = 0;
@@ -2120,43 +2183,38 @@ module dsb_tb;
     rd_ready_percent = 100;
     for (int n = 0; n < 4; n++) begin
       steer_tenant(12 + n, n);
-      link[n].check_lowest_tag = 1'b1;
       link[n].hold = 1'b1;
       for (int i = 0; i < 64; i++) begin
-        send_read(12 + n, 100 + flow % 120, allocate(64), 64);
+        send_read(12 + n, 100 + flow % 120, allocate(512), 64 * (2 + i % 7));
         flow++;
       end
       wait_jobs(n, 64);
+
+      link[n].reverse = 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        int tags[$];
+        tags = {8 * b + (5 * b + 2) % 8};
+        if (b + 2 < 8) tags.push_back(8 * (b + 2) + (3 * b + 7) % 8);
+        reuse_tags(n, tags, flow, $sformatf("byte %0d", b));
+      end
+      link[n].reverse = 1'b0;
+
       for (int round = 0; round < 8; round++) begin
-        int freed;
+        int tags[$];
         int percent;
-        int waited;
         percent = (round < 4) ? 10 + 25 * round : random_range(5, 95);
-        freed = 0;
-        foreach (link[n].jobs[i]) begin
-          if (random_chance(percent)) begin
-            link[n].hold_pass[link[n].jobs[i].chunk.address] = 1'b1;
-            freed++;
-          end
-        end
-        waited = 0;
-        while (link[n].jobs.size() > 64 - freed && waited < 2000) begin
-          @(core_sample);
-          waited++;
-        end
-        if (link[n].jobs.size() > 64 - freed)
-          fail($sformatf("link %0d: %0d of %0d answered tags closed", n, 64 - link[n].jobs.size(), freed));
-        wait_core(2 * link[n].lowest_tag_window + 8);
-        for (int i = 0; i < freed; i++) begin
-          send_read(12 + n, 100 + flow % 120, allocate(64), 64);
-          flow++;
-        end
-        wait_jobs(n, 64);
+        foreach (link[n].jobs[i]) if (random_chance(percent)) tags.push_back(link[n].jobs[i].tag);
+        reuse_tags(n, tags, flow, $sformatf("round %0d", round));
       end
       link[n].hold = 1'b0;
       link[n].hold_pass.delete();
       wait_idle(4000, $sformatf("reads on every tag of link %0d", n));
-      link[n].check_lowest_tag = 1'b0;
+
+      for (int burst = 0; burst < 3; burst++) begin
+        for (int i = 0; i < 8; i++) send_read(12 + n, 100 + i, allocate(512), 64 * (1 + (i + burst) % 8));
+        wait_idle(2000, $sformatf("quick reads on link %0d", n));
+      end
+      check_link_metrics();
     end
   endtask
 
@@ -2318,12 +2376,45 @@ module dsb_tb;
     check_counters();
   endtask
 
+  // With trn_rd_tready low no group is released, so 128 single-beat reads
+  // on one link take the groups in turn. Each is answered with an error
+  // beat and must leave with trn_rd_tuser high. Each link's error events
+  // reach the groups on their own path, so every link takes a turn.
+  task automatic error_in_every_group();
+    for (int n = 0; n < 4; n++) begin
+      int beats_before;
+      int accepted_before;
+      int waited;
+      steer_tenant(50 + n, n);
+      rd_ready_percent = 0;
+      beats_before = rd_beats_taken;
+      accepted_before = commands_accepted;
+      for (int i = 0; i < 128; i++) begin
+        logic [63:0] address;
+        address = allocate(64);
+        link[n].plan_fault(address, CPL_ERR_BEAT, 0);
+        send_read(50 + n, 40 + i % 64, address, 64);
+      end
+      wait_accepted(accepted_before + 128);
+      waited = 0;
+      while (link[n].jobs.size() != 0 && waited < 4000) begin
+        @(core_sample);
+        waited++;
+      end
+      rd_ready_percent = 100;
+      wait_idle(4000, $sformatf("an error in every group from link %0d", n));
+      if (rd_beats_taken - beats_before != 128)
+        fail($sformatf("%0d trn_rd beats for 128 reads with error beats on link %0d", rd_beats_taken - beats_before, n));
+    end
+    clear_faults();
+    check_counters();
+  endtask
+
   task automatic run_errors();
     int tags [$];
     watchdog_ns = 30000.0;
     power_on();
     set_links(100, 100, 4, 12, 0);
-    for (int n = 0; n < 4; n++) link[n].check_lowest_tag = 1'b1;
     rd_ready_percent = 100;
 
     // each drop rule, for reads and writes, with checked writes behind it
@@ -2418,6 +2509,7 @@ module dsb_tb;
     wait_idle(8000, "faulty completions");
     clear_faults();
     check_counters();
+    error_in_every_group();
 
     // completions for tags not in use
     for (int n = 0; n < 4; n++) begin
