@@ -2410,6 +2410,13 @@ module dsb_tb;
     check_counters();
   endtask
 
+  // The end carries into bit 64 with only address bit 10 set below it.
+  task automatic wrap_by_one_kilobyte();
+    send_read(3, 24, 64'hffff_ffff_ffff_fe00, 1536);
+    send_write(3, 24, 64'hffff_ffff_ffff_fc00, 2048);
+    checked_pair(3, 24);
+  endtask
+
   task automatic run_errors();
     int tags [$];
     watchdog_ns = 30000.0;
@@ -2441,6 +2448,7 @@ module dsb_tb;
     send_read(2, 18, 64'hffff_ffff_ffff_fe00, 512);
     send_write(2, 19, 64'hffff_ffff_ffff_ff80, 128);
     checked_pair(0, 20);
+    wrap_by_one_kilobyte();
     wait_idle(8000, "dropped commands");
     check_counters();
 
@@ -2712,6 +2720,27 @@ module dsb_tb;
     end
     check_counters();
     check_configuration();
+    flow_reads_in_stream();
+  endtask
+
+  // READs of a quiet flow's state against single-beat reads on fresh flows.
+  // A READ goes ahead of a command's lookup, which must still get its flow.
+  task automatic flow_reads_in_stream();
+    int first;
+    int streamed;
+    steer_tenant(51, 1);
+    first = commands_sent;
+    for (int i = 0; i < 64; i++) send_read(51, 64 + i, allocate(64), 64);
+    wait_accepted(first + 4);
+    streamed = 0;
+    repeat (3) begin
+      reg_check(REG_FLOW_STATE + 12'd9);
+      if (commands_accepted < commands_sent) streamed++;
+    end
+    wait_idle(6000, "commands around the flow-state reads");
+    if (streamed < 2) fail($sformatf("only %0d flow-state reads fell inside the command stream", streamed));
+    for (int i = first; i < commands_sent; i++) expect_link(model.commands[i], 1, "command around a flow-state read");
+    for (int f = 64; f < 128; f += 21) reg_check(REG_FLOW_STATE + 12'(f));
   endtask
 
   // reset_alone: each reset by itself in mid-traffic
@@ -2978,6 +3007,27 @@ module dsb_tb;
     recovery_check(1'b1);
   endtask
 
+  // Both resets together clear both sides of the ring handshake, so a WRITE
+  // that the node took just before them is lost and rst_n leaves the register
+  // at its reset value.
+  task automatic both_resets_over_write();
+    ring_send(ring_message(NODE_ID, 4'd6, OP_WRITE, REG_LINK_WEIGHT + 12'd1, 40'd33));
+    wait_ring_taken();
+    @(posedge clk_ring);
+    #(1ns);
+    fork
+      pulse_reset(8);
+      begin
+        rst_ring_n = 1'b0;
+        #(ring_period * 4.0 * 1ns);
+        rst_ring_n = 1'b1;
+      end
+    join
+    wait_release();
+    wait_ring(8);
+    reg_check(REG_LINK_WEIGHT + 12'd1);
+  endtask
+
   task automatic run_reset_min();
     logic [39:0] value;
     watchdog_ns = 80000.0;
@@ -3115,6 +3165,7 @@ module dsb_tb;
     reset_traffic = 1'b0;
 
     ring_read_over_reset();
+    both_resets_over_write();
   endtask
 
   // counters: CNT_CMD_DROPPED and every CNT_CPL_UNKNOWN[N] up to saturation
@@ -3243,6 +3294,63 @@ module dsb_tb;
     random_traffic(60, 16, 50, 16, 8);
     glitch_checks();
     check_configuration();
+    ring_on_test_clock();
+  endtask
+
+  // With test_mode high the ring node runs on clk_core, so a passing message
+  // leaves one clk_core cycle after the clk_core edge that took it. The period
+  // drifts against clk_ring so that the two clocks meet at every phase, and a
+  // cycle is judged only when ring_in held still around its clk_core edge.
+  task automatic ring_on_test_clock();
+    logic [64:0] early_input;
+    logic [64:0] taken;
+    bit known;
+    int checked;
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_core(4);
+    test_mode = 1'b1;
+    core_period = 7.3;
+    wait_core(4);
+    rst_ring_n = 1'b1;
+    #(0.1ns);
+
+    // the bench's slot checks count clk_ring cycles
+    ring_in_reset = 1'b1;
+    repeat (80) ring_send(filler_message());
+    wait_core(4);
+    known = 1'b0;
+    checked = 0;
+    for (int i = 0; i < 40; i++) begin
+      @(core_sample);
+      #((core_period * 0.125 - 0.3) * 1ns);
+      early_input = {ring_in_valid, ring_in_data};
+      if (known) begin
+        checked++;
+        if (ring_out_valid !== 1'b1 || ring_out_data !== taken[63:0])
+          fail($sformatf("ring_out %b %h in test mode, expected %h from the last clk_core edge", ring_out_valid,
+                         ring_out_data, taken[63:0]));
+      end
+      @(posedge clk_core);
+      #(0.3ns);
+      taken = {ring_in_valid, ring_in_data};
+      known = early_input === taken && taken[64] === 1'b1;
+    end
+    $display("%t clocks: ring_out judged in %0d clk_core cycles of test mode", $realtime, checked);
+    if (checked < 30) fail($sformatf("ring in test mode: only %0d cycles judged", checked));
+
+    // both resets again before functional use
+    rst_ring_n = 1'b0;
+    wait_core(4);
+    test_mode = 1'b0;
+    core_period = period_ns;
+    wait_core(8);
+    wait_ring(4);
+    rst_ring_n = 1'b1;
+    rst_n = 1'b1;
+    wait_release();
+    wait_ring(8);
+    reg_check(REG_LAT_WEIGHT);
   endtask
 
   // run selection
