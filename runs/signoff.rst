@@ -1,6 +1,50 @@
 Sign-off of the routed layout
 =============================
 
+Bench and mutants on commit d127ecc
+-----------------------------------
+
+The bench gained checks that every run makes and tests for the survivors of a
+second mutant draw (tb/README.rst). The RTL and the layout did not change, and
+no whole run has been made with this bench. From clean checkouts, on
+2026-12-26::
+
+  signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants [--seed 2]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - d2ac2fb (bench of release 1.0)
+     - d127ecc
+   * - bench
+     - pass, eleven runs in 39.8 s
+     - pass, eleven runs in 42.4 s
+   * - coverage
+     - pass, lines 100%, branches 98.6%
+     - the same
+   * - mutants, default draw
+     - pass, 29 of 30 (survivor 6) and 19 of 20 (survivor 94)
+     - the same
+   * - mutants, ``--seed 2``
+     - FAIL, 22 of 30 and 18 of 20 (ten survivors)
+     - pass, 28 of 30 (survivors 9, 17) and 20 of 20
+   * - faults (commit 8ba3b93)
+     - no faults listed
+     - pass, both planted faults fail the bench
+
+The bench times are from sign-off's bench check on an idle machine, one run
+after the other. The whole run on r31 below counted 30 of 30 in the default
+draw with the bench of release 1.0; tb/README.rst gives the likely reason
+for mutant 6's change of verdict.
+
+The layout was then rebuilt from a clean checkout of d127ecc (``make gds
+DSB_THREADS=8``, 20 minutes), and ``signoff run signoff/dsb.toml --only
+gatesim -j 8`` passed all 22 items in 46 minutes: the eleven runs pass on the
+synthesized and on the final netlist, from three random starts and from all
+ones.
+
 Whole run on r31
 ----------------
 

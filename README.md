@@ -24,7 +24,7 @@ RTL freeze.
 
 ## Targets and results
 
-Every figure below comes from that run: layout r31 rebuilt by the flow of commit
+Every figure below comes from that run, except where a row names another: layout r31 rebuilt by the flow of commit
 d619335 on 8 threads from r27's synthesized netlist, whose inputs are unchanged (final DEF byte for byte equal to r31's), the whole
 sign-off (`signoff run signoff/dsb.toml -j 6 --out build/so-full --record`,
 whose figures are in runs/signoff.csv) and the project's own checks that
@@ -51,7 +51,7 @@ whose figures are in runs/signoff.csv) and the project's own checks that
 | release check and head advance in one clk_core cycle | no gap between back-to-back single-beat chunks | assertion in dsb_rob and bench run order |
 | clk_link and clk_cmd rise with clk_core after reset and after scan shift | passes, on the RTL and on the routed netlist | bench run clocks, make check-clocks, sign-off gatesim |
 | scan: every chain shifts | 8 chains of 6,432 or 6,433 flops with 3 lockup latches, every bit checked on the routed netlist | make check-scan |
-| bench, coverage, mutants, equivalence | all pass; mutants caught 30 of 30 over all modules and 19 of 20 in control logic; lines 100%, branches 98.6% | sign-off bench, coverage, mutants, equiv, rtl, gatesim |
+| bench, coverage, mutants, equivalence | all pass; mutants caught 30 of 30 over all modules and 19 of 20 in control logic; lines 100%, branches 98.6%. The bench of commit d127ecc has had no whole run: its `--only lock,design,bench,coverage,mutants` runs pass, catching 29 of 30 and 19 of 20 in the default draw and 28 of 30 and 20 of 20 with `--seed 2` (tb/README.rst) | sign-off bench, coverage, mutants, equiv, rtl, gatesim |
 | timing models of the hand-off package | within 1.69 ps of flat timing at SS and FF, both modes; the wrong model fails | make check-model and check-model-fault |
 | about 50,000 instances | 119,228 cells at RTL freeze (51,477 flops) | doc/spec.rst, RTL freeze |
 
@@ -68,6 +68,11 @@ whose figures are in runs/signoff.csv) and the project's own checks that
   (runs/closing_fixes.rst).
 - Hold buffers: 35,822 on r31 (22,405 after the tree, 13,417 after global
   routing), 45,149 on r27, 33,962 on r14.
+- The eleven bench runs take 42.4 s together in sign-off's bench check
+  (commit d127ecc, idle machine), over the 40 s it asks for; the counters run
+  takes 24.0 s of it. Mutants 6 and 94 of the default draw and 9 and 17 of
+  the draw with `--seed 2` survive, each with the reason in tb/README.rst why
+  no output can differ.
 - A whole run takes about five hours here, and its sign-off process alone
   grows to about 15 GB: give it the machine to itself.
 - The instance count is 2.4 times the plan's estimate; runs/first_synthesis.rst
