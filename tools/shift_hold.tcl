@@ -10,14 +10,16 @@
 # the extracted wires, and each register input under the margin gets a
 # chain of BUFx2 before it, one for each 8 ps missed (about 9.5 ps each at
 # FF). The router's timing read those r28 paths 1.6 to 3.4 ps better than
-# sign-off, so the margin is 8 ps. An input whose functional setup slack at
-# SS is under 100 ps is left alone and reported; the link inputs that these
-# paths start from had 680 ps or more on r28. The chains are dont_touch, and
-# the edit is placed, routed and extracted again in this session.
+# sign-off, so the margin is 8 ps. A chain goes in only where the input's
+# functional setup slack covers 25 ps a buffer at SS and 20 ps besides; the
+# others are left alone and reported. A scan output gets its chain before its
+# port buffer. The chains are dont_touch, and the edit is placed, routed and
+# extracted again in this session.
 
 set shift_hold_margin 8.0
 set shift_hold_step 8.0
-set shift_hold_setup_floor 100.0
+set shift_hold_setup_margin 20.0
+set shift_hold_setup_step 25.0
 set shift_hold_db $::env(DSB_WORK)/shift_hold.odb
 write_db $shift_hold_db
 
@@ -51,18 +53,34 @@ set shift_hold_buffers 0
 set shift_hold_pins 0
 set shift_hold_left 0
 if {[dict size $shift_hold_worst]} {
+  # Setup slacks are read before the first edit, since each read after an
+  # edit times the design again (about 2 s an input on run r38).
+  set shift_hold_setup [dict create]
+  dict for {pin_name entry} $shift_hold_worst {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports $pin_name]
+    }
+    dict set shift_hold_setup $pin_name [get_property $pin slack_max]
+  }
   follow_edits
   dict for {pin_name entry} $shift_hold_worst {
     lassign $entry slack start corner
-    set pin [get_pins $pin_name]
-    set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup ne "INF" && $setup < $shift_hold_setup_floor} {
+    set setup [dict get $shift_hold_setup $pin_name]
+    set count [expr {int(ceil(($shift_hold_margin - $slack) / $shift_hold_step))}]
+    set floor [expr {$shift_hold_setup_margin + $count * $shift_hold_setup_step}]
+    if {$setup ne "" && $setup ne "INF" && $setup < $floor} {
       utl::warn FLW 942 [format "Shift hold: %s from %s, %.1f ps at %s, left alone: functional setup slack %.1f ps" \
         $pin_name $start $slack $corner $setup]
       incr shift_hold_left
       continue
     }
-    set count [expr {int(ceil(($shift_hold_margin - $slack) / $shift_hold_step))}]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      # the port buffer is dont_touch, so the chain goes before it
+      set driver [get_pins -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction == output"]
+      set pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
         -buffer_name shift_hold -net_name shift_hold_net]
@@ -76,5 +94,5 @@ if {[dict size $shift_hold_worst]} {
   global_route -end_incremental
   utl::report "Shift hold: edit placed and routed: $result"
 }
-utl::report "Shift hold: $shift_hold_buffers buffers before $shift_hold_pins register inputs,\
+utl::report "Shift hold: $shift_hold_buffers buffers before $shift_hold_pins inputs and outputs,\
  $shift_hold_left left alone"
