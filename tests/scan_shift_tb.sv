@@ -13,18 +13,50 @@ module scan_shift_tb;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
-  // The ring inputs toggle at random in every cycle of the shift. The shift
-  // constraints take no hold check from them (constraints/shift.sdc), since
-  // with scan_en high every flop takes its scan input; the chains must shift
-  // unchanged while they move.
-  logic        ring_in_valid = 1'b0;
-  logic [63:0] ring_in_data = '0;
-  int          ring_changes = 0;
+  // Every functional input toggles at random in every cycle of the shift. The
+  // shift constraints take no hold check from them (constraints/shift.sdc),
+  // since with scan_en high every flop takes its scan input; the chains must
+  // shift unchanged while they move.
+  logic         trn_rd_tready = 1'b0;
+  logic         trn_wr_tvalid = 1'b0;
+  logic [511:0] trn_wr_tdata = '0;
+  logic         trn_wr_tlast = 1'b0;
+  logic         cmd_valid = 1'b0;
+  logic [127:0] cmd_data = '0;
+  logic         lnk_req_ready [4] = '{default: 1'b0};
+  logic         lnk_cpl_valid [4] = '{default: 1'b0};
+  logic [5:0]   lnk_cpl_tag [4] = '{default: '0};
+  logic [511:0] lnk_cpl_data [4] = '{default: '0};
+  logic         lnk_cpl_last [4] = '{default: 1'b0};
+  logic         lnk_cpl_err [4] = '{default: 1'b0};
+  logic         ring_in_valid = 1'b0;
+  logic [63:0]  ring_in_data = '0;
+  int           input_changes = 0;
+
+  function automatic logic [511:0] random_wide();
+    for (int word = 0; word < 16; word++) begin
+      random_wide[32 * word +: 32] = $urandom;
+    end
+  endfunction
 
   always @(negedge clk_core) begin
+    trn_rd_tready <= 1'($urandom);
+    trn_wr_tvalid <= 1'($urandom);
+    trn_wr_tdata  <= random_wide();
+    trn_wr_tlast  <= 1'($urandom);
+    cmd_valid     <= 1'($urandom);
+    cmd_data      <= 128'(random_wide());
+    for (int link = 0; link < 4; link++) begin
+      lnk_req_ready[link] <= 1'($urandom);
+      lnk_cpl_valid[link] <= 1'($urandom);
+      lnk_cpl_tag[link]   <= 6'($urandom);
+      lnk_cpl_data[link]  <= random_wide();
+      lnk_cpl_last[link]  <= 1'($urandom);
+      lnk_cpl_err[link]   <= 1'($urandom);
+    end
     ring_in_valid <= 1'($urandom);
     ring_in_data  <= {$urandom, $urandom};
-    ring_changes++;
+    input_changes++;
   end
 
   dsb dut (
@@ -39,62 +71,62 @@ module scan_shift_tb;
     .phase_link     (),
     .phase_cmd      (),
     .trn_rd_tvalid  (),
-    .trn_rd_tready  (1'b0),
+    .trn_rd_tready  (trn_rd_tready),
     .trn_rd_tdata   (),
     .trn_rd_tlast   (),
     .trn_rd_tid     (),
     .trn_rd_tuser   (),
-    .trn_wr_tvalid  (1'b0),
+    .trn_wr_tvalid  (trn_wr_tvalid),
     .trn_wr_tready  (),
-    .trn_wr_tdata   ('0),
-    .trn_wr_tlast   (1'b0),
-    .cmd_valid      (1'b0),
+    .trn_wr_tdata   (trn_wr_tdata),
+    .trn_wr_tlast   (trn_wr_tlast),
+    .cmd_valid      (cmd_valid),
     .cmd_ready      (),
-    .cmd_data       ('0),
+    .cmd_data       (cmd_data),
     .lnk0_req_valid (),
-    .lnk0_req_ready (1'b0),
+    .lnk0_req_ready (lnk_req_ready[0]),
     .lnk0_req_hdr   (),
     .lnk0_req_data  (),
     .lnk0_req_last  (),
-    .lnk0_cpl_valid (1'b0),
+    .lnk0_cpl_valid (lnk_cpl_valid[0]),
     .lnk0_cpl_ready (),
-    .lnk0_cpl_tag   ('0),
-    .lnk0_cpl_data  ('0),
-    .lnk0_cpl_last  (1'b0),
-    .lnk0_cpl_err   (1'b0),
+    .lnk0_cpl_tag   (lnk_cpl_tag[0]),
+    .lnk0_cpl_data  (lnk_cpl_data[0]),
+    .lnk0_cpl_last  (lnk_cpl_last[0]),
+    .lnk0_cpl_err   (lnk_cpl_err[0]),
     .lnk1_req_valid (),
-    .lnk1_req_ready (1'b0),
+    .lnk1_req_ready (lnk_req_ready[1]),
     .lnk1_req_hdr   (),
     .lnk1_req_data  (),
     .lnk1_req_last  (),
-    .lnk1_cpl_valid (1'b0),
+    .lnk1_cpl_valid (lnk_cpl_valid[1]),
     .lnk1_cpl_ready (),
-    .lnk1_cpl_tag   ('0),
-    .lnk1_cpl_data  ('0),
-    .lnk1_cpl_last  (1'b0),
-    .lnk1_cpl_err   (1'b0),
+    .lnk1_cpl_tag   (lnk_cpl_tag[1]),
+    .lnk1_cpl_data  (lnk_cpl_data[1]),
+    .lnk1_cpl_last  (lnk_cpl_last[1]),
+    .lnk1_cpl_err   (lnk_cpl_err[1]),
     .lnk2_req_valid (),
-    .lnk2_req_ready (1'b0),
+    .lnk2_req_ready (lnk_req_ready[2]),
     .lnk2_req_hdr   (),
     .lnk2_req_data  (),
     .lnk2_req_last  (),
-    .lnk2_cpl_valid (1'b0),
+    .lnk2_cpl_valid (lnk_cpl_valid[2]),
     .lnk2_cpl_ready (),
-    .lnk2_cpl_tag   ('0),
-    .lnk2_cpl_data  ('0),
-    .lnk2_cpl_last  (1'b0),
-    .lnk2_cpl_err   (1'b0),
+    .lnk2_cpl_tag   (lnk_cpl_tag[2]),
+    .lnk2_cpl_data  (lnk_cpl_data[2]),
+    .lnk2_cpl_last  (lnk_cpl_last[2]),
+    .lnk2_cpl_err   (lnk_cpl_err[2]),
     .lnk3_req_valid (),
-    .lnk3_req_ready (1'b0),
+    .lnk3_req_ready (lnk_req_ready[3]),
     .lnk3_req_hdr   (),
     .lnk3_req_data  (),
     .lnk3_req_last  (),
-    .lnk3_cpl_valid (1'b0),
+    .lnk3_cpl_valid (lnk_cpl_valid[3]),
     .lnk3_cpl_ready (),
-    .lnk3_cpl_tag   ('0),
-    .lnk3_cpl_data  ('0),
-    .lnk3_cpl_last  (1'b0),
-    .lnk3_cpl_err   (1'b0),
+    .lnk3_cpl_tag   (lnk_cpl_tag[3]),
+    .lnk3_cpl_data  (lnk_cpl_data[3]),
+    .lnk3_cpl_last  (lnk_cpl_last[3]),
+    .lnk3_cpl_err   (lnk_cpl_err[3]),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (),
@@ -181,8 +213,8 @@ module scan_shift_tb;
         failed++;
       end
     end
-    if (ring_changes < longest) begin
-      $error("SCAN FAIL: the ring inputs changed in only %0d cycles", ring_changes);
+    if (input_changes < longest) begin
+      $error("SCAN FAIL: the functional inputs changed in only %0d cycles", input_changes);
     end else if (failed != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
     end else begin
