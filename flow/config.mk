@@ -75,12 +75,15 @@ export HOLD_SLACK_MARGIN = 5
 # The skew bound leaves 30 ps of the 80 ps limit to routing. The slew aim at
 # the slow corner keeps clock pins under 60 ps at the typical one. SLVT
 # buffers from BUFx4 up: a BUFx2 leaf fed a reorder row gate with a 129 ps
-# slew. No clock gate is copied; the divider gates carry the generated clocks.
+# slew. The tree builder copies no gate: the divider gates carry the generated
+# clocks, and each clk_core data gate is copied by script into groups of at
+# most DSB_GATE_SINKS registers (gate_copies.tcl).
 DSB_MAX_SKEW ?= 50
 DSB_CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export DSB_GATE_SINKS = 32
 export CTS_ARGS = -max_skew $(DSB_MAX_SKEW) -max_slew 70 -no_gate_clones -buf_list {$(DSB_CLOCK_BUFFERS)}
 
-# routing: signals on M2 to M7, clock trunks on M5 and M6
+# routing: signals on M2 to M7, clock trunks on M5 to M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DSB_HOOKS)/routing_layers.tcl

@@ -130,6 +130,27 @@ $clock_pin disconnect
 $clock_pin connect [[$leaf_buffer findITerm A] getNet]
 utl::report "Clock: [$reset_flop getName] clocked ahead of [$leaf_buffer getName]"
 
+# Double width and spacing on the clock nets above the leaves
+# The trunk nets of the tree run 50 to 120 um between stages. Leaf nets stay
+# on single width for pin access.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [is_register [$master getName]])} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+utl::report "Clock: $trunk_nets trunk nets get double width and spacing"
+
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] scan_enable_gates.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
@@ -142,6 +163,13 @@ set ::clock_tree_built 1
 read_sdc $::env(DSB_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] ring_clock.tcl]
+estimate_parasitics -placement
+
+# The builder moves gate copies towards the root, and their subtrees then
+# cross the core: on run r42 clk_link read 105.2 and 109.0 ps of skew at SS,
+# routed. Evening the trees out by skew alone took it to 58.8 and 52.1 ps on
+# global routes (run r47).
+repair_clock_tree -no_timing -max_skew 40
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -1,9 +1,12 @@
 # Clock tree preparation: wire values, trunk layers, divider gates, macro clock pins
 
-# Clock wires on M5, whose resistance the platform's estimate overstates.
-# Trunks are priced and routed on M5 and M6.
-set_wire_rc -clock -layer M5
-set_routing_layers -clock M5-M6
+# Wire estimates from the extraction rules
+# A single layer's values for every clock net priced the leaves, which the
+# router puts on M2 to M4, as M5 wire: on run r31 the routed tree came 45 ps
+# after the built one. The rules price each net by the layers it will take.
+# Nets above the leaves are routed on M5 to M7.
+set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_routing_layers -clock M5-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,6 +43,10 @@ foreach gate {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg} {
 }
 set_dont_touch [get_cells {u_crg.u_link_gate.u_icg u_crg.u_cmd_gate.u_icg}]
 set ::env(DONT_USE_CELLS) [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
+source [file join [file dirname [info script]] hold_cells.tcl]
+
+# Data clock gates copied by group
+source [file join [file dirname [info script]] gate_copies.tcl]
 
 # Macro clock pins off the tree
 # The tree builder would put every SRAM on one macro tree, clocked well ahead
