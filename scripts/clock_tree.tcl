@@ -68,7 +68,7 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "from $spef"
 } else {
-  # Clock nets are routed on M5 and M6, so they are estimated as M5 wire.
+  # Before routing, clock nets are estimated as M5 wire, a rough figure.
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -165,6 +165,73 @@ foreach clock {clk_core clk_link clk_cmd clk_ring} {
   }
   puts [format "%-9s %7d %9.1f %7s  %s%s" $clock [dict get $count $clock] $arrival $limit $pin_name $verdict]
 }
+# Segments of the latest sink's clock path: from the pin to the end of the
+# top tree, across the data clock gate, down the gate's subtree to the leaf
+# buffer, and the leaf net. A register without a data gate has only the top
+# tree and its leaf. The divider gate counts in the top tree of clk_link and clk_cmd.
+proc clock_stages {pin_name} {
+  set stages {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set stages [linsert $stages 0 [list [get_full_name $cell] $master \
+      [get_property $driver arrival_max_rise] [get_property $pin arrival_max_rise]]]
+    set next ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[regexp {/(A|CLK)$} [get_full_name $input]]} {
+        set next $input
+      }
+    }
+    if {$next eq ""} break
+    set pin $next
+  }
+  return $stages
+}
+
+proc report_segments {clock pin_name} {
+  set stages [clock_stages $pin_name]
+  set last [expr {[llength $stages] - 1}]
+  set sink_arrival [lindex $stages end 3]
+  set gate_index -1
+  for {set index 0} {$index <= $last} {incr index} {
+    lassign [lindex $stages $index] name master
+    if {[string match ICG* $master] && ![string match u_crg.* $name]} {
+      set gate_index $index
+    }
+  }
+  set leaf_input [expr {$last > 0 ? [lindex $stages end-1 3] : 0.0}]
+  if {$gate_index < 0} {
+    set top [format %.1f $leaf_input]
+    set gate -
+    set subtree -
+  } else {
+    set top_end [expr {$gate_index > 0 ? [lindex $stages [expr {$gate_index - 1}] 2] : 0.0}]
+    set gate_output [lindex $stages $gate_index 2]
+    set top [format %.1f $top_end]
+    set gate [format %.1f [expr {$gate_output - $top_end}]]
+    if {$gate_index == $last} {
+      # the data gate drives the register itself
+      set subtree -
+      set leaf_input $gate_output
+    } else {
+      set subtree [format %.1f [expr {$leaf_input - $gate_output}]]
+    }
+  }
+  set leaf [format %.1f [expr {$sink_arrival - $leaf_input}]]
+  puts [format "%-9s %9s %9s %9s %9s %9.1f  %d stages" $clock $top $gate $subtree $leaf \
+    $sink_arrival [llength $stages]]
+}
+
+puts [format "%-9s %9s %9s %9s %9s %9s" segments "top tree" "data gate" "subtree" leaf total]
+foreach clock {clk_core clk_link clk_cmd} {
+  if {[dict exists $insertion $clock]} {
+    report_segments $clock [lindex [dict get $insertion $clock] 0]
+  }
+}
+
 if {[llength $unclocked]} {
   puts "[llength $unclocked] register clock pins are off the tree or have no arrival, such as [lindex $unclocked 0]"
   incr failures
