@@ -76,16 +76,22 @@ if {[dict size $shift_hold_worst]} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
+    set port_buffer ""
     if {$pin eq ""} {
-      # the port buffer is dont_touch, so the chain goes before it
+      # the chain goes before the port buffer, which is dont_touch meanwhile
       set driver [get_pins -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction == output"]
-      set pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+      set port_buffer [get_cells -of_objects $driver]
+      set pin [get_pins [get_full_name $port_buffer]/A]
+      unset_dont_touch $port_buffer
     }
     for {set index 0} {$index < $count} {incr index} {
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
         -buffer_name shift_hold -net_name shift_hold_net]
       set_dont_touch $buffer
       incr shift_hold_buffers
+    }
+    if {$port_buffer ne ""} {
+      set_dont_touch $port_buffer
     }
     incr shift_hold_pins
     utl::report [format "Shift hold: %s from %s, %.1f ps at %s, gets %d buffers" $pin_name $start $slack $corner $count]
