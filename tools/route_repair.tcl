@@ -1,5 +1,10 @@
 # Clock tree and timing repair on extracted wires, with the changes routed again
 
+# The route stage sets no dont-use list, so without this line the repair here
+# placed RVT and xp cells that the project bars (run r47: 538 RVT delay cells).
+source [file join $::env(DSB_ROOT) flow scripts hold_cells.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The routed tree is more skewed than the built one: by the router's own
 # extraction, 105 ps within clk_core and 98 ps within clk_link on run r14,
 # against 37 ps when built on estimated wires. Its repair reports that, and
