@@ -263,6 +263,94 @@ Second review
        yet, and once with 257 chunks and chunk 0 released
 
 
+Clock tree review
+=================
+
+The clock structure of release 1.1 (copies of the clk_core data gates, the insertion
+budget, the functional inputs taken as asynchronous in shift) was reviewed by a reviewer
+who had only the requirements and the changed specification. The cases and what was done
+with each follow. A row marked open is listed in ``signoff/pending`` or in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - serious
+     - An SRAM clock buffer fed from the leaf of its nearest register would be gated if
+       that register sits behind a data gate, or on the wrong clock if that register is
+       a clk_core flop beside a clk_link macro.
+     - The text was unclear, the flow is not: the buffer is fed from the input of a leaf
+       buffer found by walking the SRAM's own clock net through buffers and inverters
+       only, so never through a data gate or a divider. The specification now says so.
+     - sign-off's gatesim, which runs the bench on the final netlist, and its equiv
+       check of the final netlist, which compares each register's and macro's clock
+   * - C2
+     - serious
+     - A budget of 420 ps for clk_link against 350 ps for clk_core builds a 70 ps offset
+       into the crossing paths, where the derates take another 35 ps.
+     - The divided trees now have the clk_core budget, and 420 ps is only the
+       requirement's ceiling.
+     - ``make check-clock-tree``, three clocks merged, at SS and FF
+   * - C3
+     - serious
+     - Nothing holds a copy at its group, and no result shows 350 ps met.
+     - The copies are placed at their groups and the tree builder may move them. Held
+       there (run r43) every clock came out later. Moved, they broke the clk_link skew
+       (run r42), so the built tree is now evened out by skew alone before the timing
+       repair. The routed result is in the specification's table.
+     - ``make check-clock-tree`` on each routed layout, and the release run
+   * - C4
+     - serious
+     - The reason for taking inputs as asynchronous in shift holds for every D pin, and
+       a capture cycle (``scan_en`` low, ``test_mode`` high) is timed nowhere.
+     - Sign-off times the D pins in shift, and the constraints keep that. Capture is not
+       one of the specification's modes, which the requirements leave to the project;
+       the input exception only removes checks of data that shift never stores.
+     - open: a capture mode is not constrained (README)
+   * - C5
+     - serious
+     - Shift hold padding is counted at 8 ps a ``BUFx2`` and guarded by a setup slack
+       read once, so a long chain can break functional setup at SS.
+     - The guard needs 100 ps of functional setup slack at SS, and sign-off's setup at
+       SS judges every padded path after the last pass. The chains of run r49 hold at
+       most two cells.
+     - sign-off slack, setup at SS in both modes
+   * - C6
+     - serious
+     - The SRAM clock pins are kept under 60 ps at TT, not built to a limit at SS.
+     - The 60 ps is sign-off's clock pin slew limit for the kit, judged at the typical
+       corner; the tree aims at 70 ps at SS so that it holds.
+     - sign-off clocks, clock pin slew at TT
+   * - C7
+     - minor
+     - The list of functional inputs is not given, the reset synchronizers are not on
+       the chains, and the exception needs a proof or an assertion.
+     - The list is every input but the clocks, ``test_mode``, ``scan_en``, the scan
+       inputs and the two resets, which keep their own bounds. No functional input
+       reaches a reset synchronizer. The scan shift test toggles every listed input in
+       every shift cycle and checks every chain bit.
+     - ``make check-scan`` on the routed netlist
+   * - C8
+     - minor
+     - The ring tree is said to run 120 ps late in shift and to land on the mean
+       clk_core arrival.
+     - The 120 ps was run r14's, before the ring multiplexer's input was moved; the
+       text now says so.
+     - ``make check-clock-tree``, shift mode
+   * - C9
+     - minor
+     - The ``scan_en`` tree still counts 737 gate SE pins, while the copies add about a
+       thousand.
+     - The copies (1,348 on run r49) join the nearest leaf; each adds 0.41 fF to a leaf
+       built for 100 flop pins of 1.05 fF.
+     - sign-off electrical, slew and load of the ``scan_en`` nets
+
 Cases from the ordering models
 ==============================
 

@@ -422,8 +422,8 @@ path has half a clk_core cycle (470 ps), and it is blocked by ``scan_en`` at 0 i
 The domain order keeps clk_ring at the end of the last chain, after clk_link. The only
 crossings into and out of clk_ring are therefore clk_link paths, which the functional
 constraints already bound as ring crossings, and no chain starts on the ring tree, which
-runs about 120 ps behind the other registers in shift mode and would miss hold from its
-``scan_in``. No segment ends on the first stage of a synchronizer, since a lockup latch or
+ran about 120 ps behind the other registers in shift mode on r14, before its multiplexer
+input was moved up the tree, and would miss hold from its ``scan_in``. No segment ends on the first stage of a synchronizer, since a lockup latch or
 a port would then load it. The constraints time each ``scan_in`` on the clock of its
 chain's first flop and each ``scan_out`` on that of its last.
 
@@ -432,13 +432,20 @@ its clock leaves, keeping its first and last flop, and each latch moves onto the
 the flop before it.
 
 In shift the one test clock reaches the clk_link registers through the divider gate and
-the ring registers through the ring clock multiplexer, and the ports count from its mean
-register arrival, so paths that the functional constraints keep apart or count from
-another clock are timed for hold there. Once the routed design is repaired, the flow times
-shift mode at SS and FF on the extracted wires in a session of its own and puts a chain of
-``BUFx2`` cells before each register input under 8 ps of hold slack, one for each 8 ps
-missed, unless its functional setup slack at SS is under 100 ps. The chains are
-dont_touch and routed at once.
+the ring registers through the ring clock multiplexer, so paths that the functional
+constraints keep apart are timed for hold there. With ``scan_en`` high every flop takes
+its scan input, so no functional input is captured during shift. The shift constraints
+therefore take the functional inputs as asynchronous, bounded by half the tester's cycle
+and without a hold check, and the scan shift test changes every one of them at random in
+each shift cycle while it checks every chain bit by bit. Timed from the mean clk_core
+register, the link inputs into the later clk_link registers had put 448 register inputs
+(r31) and 1,617 (r38) under the shift hold margin, and their padding served no function.
+
+Once the routed design is repaired, the flow times shift mode at SS and FF on the
+extracted wires, each corner in a session of its own, and puts a chain of ``BUFx2`` cells
+before each register or SRAM input under 8 ps of hold slack, one for each 8 ps missed,
+unless its functional setup slack at SS is under 100 ps. The chains are dont_touch and
+routed at once. Sign-off's setup at SS then judges the padded paths.
 
 Scan enable tree
 ----------------
@@ -446,7 +453,9 @@ Scan enable tree
 ``scan_en`` is constant in both signed-off modes and only has to settle within a test
 cycle, so its tree is built for the slow corner's slew and load limits alone and is not
 timed. It drives 51,463 scan flop SE pins of about 1.05 fF and 737 clock gate SE pins of
-0.41 fF, about 54.5 pF in all. Liberty allows 320 ps of slew at every SE and buffer input
+0.41 fF, about 54.5 pF in all. The copies of the clk_core data gates, made when the clock
+tree is built, join the leaf nearest them, which adds a few of those 0.41 fF pins to a
+leaf. Liberty allows 320 ps of slew at every SE and buffer input
 at SS. A BUFx24 reaches that at about 470 fF, and its output slew grows by 0.68 ps per fF,
 while the placement estimate prices wire at about 32 ohm and 0.17 fF per um. The tree is
 therefore built from BUFx24 cells in five kinds of stage. Routed and extracted, its wires
@@ -1012,16 +1021,112 @@ clk_core enters at mid-height on the east edge, and the tree builder lays the tr
 there. The two divider gates stand beside the pin and are kept there as SLVT
 ``ICGx5p33DC`` cells, so clk_link and clk_cmd start one gate delay after clk_core and
 their trees are balanced to it. Most registers sit behind a data clock gate, one for each
-512-bit register or table row, so each gate drives a subtree as wide as its register,
-up to 100 um. The wrappers instantiate RVT ``ICGx1`` gates, and the tree builder sizes
-them in LVT or SLVT, with buffers from ``BUFx4`` up. The SRAM clock pins are taken off
-the tree during the build and hung on a ``BUFx12f`` of their own fed from the leaf of their
-nearest register; where the pin is more than 25 um from that leaf, the buffer stands on the
-way to it, 25 um short, which keeps the pin's clock slew under the 60 ps limit at TT. clk_ring has its own small tree behind the test multiplexer, whose clk_core
-input is taken from the tree net that lands the ring registers on the mean clk_core
-arrival, so in shift the ring node is clocked with everything else. The farthest
-registers, in the west corners, are about 308 + 128 = 436 um of Manhattan distance from
-the root.
+512-bit register or table row in the RTL. In layout each data gate is copied so that
+every copy clocks a compact group of at most 32 registers: the gate's registers are
+halved along the longer side of their spread until each group is small enough, and each
+group gets a copy at its centre, on the same clock, enable and test enable. The builder
+hangs the copies on the tree like registers with a short subtree of their own. The
+wrappers instantiate RVT ``ICGx1`` gates, and the tree builder sizes them and the copies
+in LVT or SLVT, with buffers from ``BUFx4`` up. The builder moves gates, copies too,
+towards the root, so once the tree is built it is evened out by skew alone, to 40 ps
+on estimated wires, before the timing repair.
+
+The builder prices every net by the kit's extraction rules, for the layers on which each
+net will be routed, and so does the repair after global routing. The nets above the leaves
+are routed on M5 to M7 with double width and spacing. The leaf nets are routed on the
+signal layers.
+
+The SRAM clock pins are taken off the tree during the build and hung on a ``BUFx12f`` of
+their own fed from the input of the leaf buffer, on the SRAM's own clock and outside every
+data gate, whose register stands nearest the pin; where the pin is more than 25 um
+from that leaf, the buffer stands on the way to it, 25 um short, which keeps the pin's
+clock slew under the 60 ps limit at TT. clk_ring has its own small tree behind the test
+multiplexer, whose clk_core input is taken from the tree net that lands the ring
+registers on the mean clk_core arrival, so in shift the ring node is clocked with
+everything else. The farthest registers, in the west corners, are about 308 + 128 =
+436 um of Manhattan distance from the root.
+
+Insertion budget
+----------------
+
+The insertion delay of a register is split into four segments along its clock path: the
+top tree from the pin to the output of the buffer that drives the data gate (to the input
+of the leaf buffer for a register without a data gate), the data gate with the wire to
+it, the gate's subtree down to the input of the leaf buffer, and the leaf buffer with
+its net. ``make check-clock-tree`` prints the four for the latest register of each clock.
+At SS a tree stage takes 25 to 45 ps with its wire, so six stages fill the top tree.
+The divided trees are balanced to clk_core, so they have the same budget; their target of
+420 ps is the ceiling that the requirements set, and every ps that clk_link or clk_cmd
+comes later than clk_core is skew on the crossing paths.
+
+.. list-table:: Insertion budget at SS, ps
+   :header-rows: 1
+
+   * - segment
+     - clk_core
+     - clk_link and clk_cmd
+   * - top tree, divider gate included
+     - 250
+     - 250
+   * - data gate
+     - 35
+     - 35
+   * - gate subtree
+     - 15
+     - 15
+   * - leaf
+     - 50
+     - 50
+   * - total
+     - 350
+     - 350
+
+On run r31, before the copies, the latest clk_core register took 196.7 + 30.9 + 107.8 +
+49.8 = 385.2 ps: its crossbar entry gate sat near the middle of the core, moved there by
+the builder, and its subtree of four stages crossed 100 um back to the register. With 32
+registers a copy, a gate drives its group through one leaf at most, and the builder
+balances everything else to that shorter path.
+
+On run r49, the flow of release 1.1 on r31's placement, routed and extracted by the
+router, ``make check-clock-tree`` reads at SS:
+
+.. list-table:: Insertion by segment, r49, SS, ps
+   :header-rows: 1
+
+   * - clock
+     - top tree
+     - data gate
+     - gate subtree
+     - leaf
+     - total
+   * - clk_core (``u_link1.u_wstage.g_slot[7].data_q[174]``)
+     - 261.4
+     - 27.7
+     - 41.2
+     - 43.1
+     - 373.4
+   * - clk_link (``u_link2.skid_data[229]``)
+     - 230.9
+     - 26.9
+     - 75.2
+     - 56.7
+     - 389.7
+   * - clk_cmd (``u_cmd_in.g_entry[1].data[20]``)
+     - 266.1
+     - 25.6
+     - 4.1
+     - 46.1
+     - 341.8
+
+clk_core is still 23.4 ps over its target, and the top tree is the segment over its
+budget. On the global routes the same tree read 349.7 ps. The builder lays the trunk as a
+balanced tree from a ``BUFx8`` root 115 um inside the pin, which takes 77 ps, and the
+latest path runs seven stages over about 1.6 times the Manhattan distance from the pin to
+its register. All
+skews meet 80 ps at SS and FF (the largest, 79.1 ps, is a clk_link hold pair at SS).
+
+Skew
+----
 
 .. list-table::
    :header-rows: 1
@@ -1029,47 +1134,34 @@ the root.
 
    * - target
      - value
-     - run r25, routed, SS
+     - where measured
    * - insertion delay, clk_core
      - 350 ps
-     - 376.3 ps (missed)
+     - ``make check-clock-tree``, SS
    * - insertion delay, clk_link and clk_cmd through the divider
      - 420 ps
-     - 369.8 and 324.9 ps
+     - ``make check-clock-tree``, SS
    * - skew within each clock
      - 80 ps
-     - 61.6 and 75.0 ps (clk_core setup and hold), 70.0 ps (clk_link hold)
+     - ``make check-clock-tree``, setup pairs at SS, hold pairs at SS and FF
    * - skew between clk_core, clk_link and clk_cmd on crossing paths
      - 80 ps
-     - 75.0 ps
+     - ``make check-clock-tree``, the three clocks merged
 
 Because the divided trees are balanced to clk_core, a register on a crossing path sees
 the same arrival within the 80 ps limit. Hold at coincident edges is repaired against the
-measured offset between the trees. The reorder macros' clock pins are balanced with the
-flops around them, which is an estimate until the macros have more than a typical model.
+measured offset between the trees. The launch and capture clock paths of such a crossing
+part at the clk_core pin, because the divider gates hang there, so no common path is taken
+back from the 5% derates, and these crossings carry the most hold padding (on r31, 16,954
+of 35,623 hold buffers, most of them into the crossbar). The reorder macros' clock pins are
+balanced with the flops around them, which is an estimate until the macros have more than
+a typical model.
 
-On r27, placed again with the balanced scan chains, clk_core insertion is 359.2 ps and
-clk_link 391.8 ps at SS, and one clk_link pair is 93.7 ps apart, behind a data gate that
-the builder moved 90 um from its register (``runs/clock_structure.rst``). The closing
-layout r31 is placed once more, with the new ``scan_en`` tree, and moves the SRAM clock
-buffers towards their pins. Its skews all meet the limit at SS: clk_core 74.8 and 76.2 ps
-(setup and hold pairs), clk_link 58.3 and 66.8 ps. clk_core insertion grows to 385.2 ps and
-clk_link reads 355.4 ps (``runs/closing_fixes.rst``).
-
-The clk_core insertion target is missed by about 26 ps on r25, 9 ps on r27 and 35 ps on
-r31. On r31 the latest register, ``u_xbar.gen_link[2].gen_entry[0].data[459]``, sits about
-157 ps below its crossbar entry gate. The latest registers are those of
-the crossbar entries between the reorder banks, behind their data clock gates. On
-estimated wires the tree reaches its registers between 296.5 and 331.5 ps, and the routed
-tree comes about 45 ps later, mostly in the leaf nets, half of whose wire the router puts
-on M2 to M4 (measured on run r14), where the resistance is two to four times that of M6
-and M7. We tried three structures (``runs/clock_structure.rst``): a trunk laid by script
-to regions of equal load was slower, since a ``BUFx24`` stage takes 26 to 28 ps at SS and
-the far regions needed nine of them; clock nets held to M4 to M7 crowded the global
-routes and came out at 385.5 ps; the sized gates above gave the figure in the table.
-Reaching 350 ps would need fewer gate levels in the data path of the clock, for example
-a gate for each half of a 512-bit register, which is an RTL change.
-
+Without the evening out (run r42), a clk_link skid gate copy stood 90 um from its
+registers, where the builder had moved it, and clk_link hold skew rose to 109 ps at SS.
+Kept at their groups while the tree was built (run r43), the gates came out later on
+every clock, and leaving the clk_link and clk_cmd gates uncopied (run r45) gave 107 ps
+of clk_link hold skew and 395.6 ps of clk_core insertion.
 
 Port budgets
 ============

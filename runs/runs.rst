@@ -309,6 +309,168 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      - 64.2%
      - closing fixes, sign-off
+   * - r32
+     - clock tree (r31 with the builder's gate copies allowed); no copy made, the tree equal to r31's
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion
+   * - r33
+     - global route (estimates from the extraction rules)
+     - +19.2 ps
+     - 0
+     - +6.8 ps
+     - 175 tracks
+     -
+     - 63.0%
+     - clock insertion
+   * - r34
+     - global route (r33 with clk_core, clk_link and clk_cmd gates copied, 64 registers a copy)
+     - +35.2 ps
+     - 0
+     - +6.7 ps
+     - 148 tracks
+     -
+     - 63.6%
+     - clock insertion
+   * - r35
+     - clock tree only (r34 with buffers at most 50 um apart)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion
+   * - r36
+     - clock tree only (r34 with leaf clusters of 24 sinks and 25 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion
+   * - r37
+     - clock tree only (r34 with a rule on every trunk level); tree equal to r34's
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion
+   * - r38
+     - detailed route, stopped in the shift hold pass (r34 with double-width trunks on M5 to M7 and a BUFx24 root)
+     - +18.5 ps
+     - 0
+     - +6.2 ps
+     - 184 tracks
+     -
+     - 63.3%
+     - clock insertion
+   * - r39
+     - global route (r38 with the HB delay cells for hold)
+     - +21.9 ps
+     - 0
+     - +6.6 ps
+     - 173 tracks
+     -
+     - 62.4%
+     - clock insertion
+   * - r40
+     - global route (r39 without the BUFx24 root)
+     - +15.8 ps
+     - 0
+     - +7.4 ps
+     - 157 tracks
+     -
+     - 62.3%
+     - clock insertion
+   * - r41
+     - global route (r40 with 32 registers a copy)
+     - +14.4 ps
+     - 0
+     - +6.4 ps
+     - 265 tracks
+     -
+     - 62.7%
+     - clock insertion
+   * - r42
+     - detailed route; final report stopped (one short left by the shift hold edit); r41 with the functional inputs asynchronous in shift
+     - +20.9 ps (router's extraction, SS alone)
+     - 0
+     - +7.1 ps (router's extraction, FF alone)
+     - 261 tracks
+     - 1
+     - 62.8%
+     - clock insertion
+   * - r43
+     - global route (r42 with the data gates placed and fixed at their groups)
+     - +9.7 ps
+     - 0
+     - +7.4 ps
+     - 193 tracks
+     -
+     - 63.2%
+     - clock insertion
+   * - r44
+     - global route (r42 with only the clk_core gates copied)
+     - +19.8 ps
+     - 0
+     - +6.2 ps
+     - 201 tracks
+     -
+     - 62.6%
+     - clock insertion
+   * - r45
+     - final DEF (r44 routed, with the shift pass reading setup first)
+     - +23.2 ps (router's extraction, SS alone)
+     - 0
+     - +0.2 ps (router's extraction, FF alone)
+     - 201 tracks
+     - 0
+     - 62.7%
+     - clock insertion
+   * - r46
+     - detailed route, stopped in the shift hold pass (r45 with the functional outputs asynchronous in shift; a scan output's port buffer is dont_touch)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock insertion
+   * - r47
+     - final DEF and GDS (r42 with the tree evened out by skew before the repair, and only SI, SRAM and scan output padding in shift)
+     - +4.0 ps (router's extraction, SS alone); +20.0 ps at global route
+     - 0
+     - +5.7 ps (router's extraction, FF alone)
+     - 207 tracks
+     - 0
+     - 62.7%
+     - clock insertion
+   * - r48
+     - global route (r42 with the builder's skew bound at 35 ps)
+     - +22.6 ps
+     - 0
+     - +7.6 ps
+     - 236 tracks
+     -
+     - 62.9%
+     - clock insertion
+   * - r49
+     - final DEF and GDS (r47's route stage with the dont-use list in the routed repair)
+     - +12.0 ps (router's extraction, SS alone)
+     - 0
+     - +6.5 ps (router's extraction, FF alone)
+     - 207 tracks
+     - 0
+     - 62.7%
+     - clock insertion
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -350,3 +512,11 @@ router's extraction; DRC is the router's count after its last round.
 synthesized netlist (its inputs unchanged since) in 15 minutes on 8 threads, with placed
 and final DEF byte for byte equal to r31's, and its whole sign-off judged it
 (``runs/signoff.rst``); r31's WNS and hold are that run's.
+
+Runs r32 to r49 start from r31's placement, rebuilt from a clean checkout of commit
+d127ecc and equal to r31's, and redo the clock tree and the later stages on 8 threads;
+r35 to r37 built the tree alone on 4 threads. Their WNS and hold at global route are the
+last figures of the flow's repair there, on both corners with the extraction rules;
+where marked, they come from our own timing of the routed layout, one corner a session,
+on the router's extraction. runs/clock_insertion.rst records them.
+

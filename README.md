@@ -22,6 +22,15 @@ frozen at commit e27429a (119,228 cells); the outline is fixed at
 321.84 x 267.84 um of core (die 326.16 x 272.16 um); see doc/spec.rst, section
 RTL freeze.
 
+Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
+dfecb62) copies each data clock gate into groups of at most 32 registers, prices the
+clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
+delay cells, and takes the functional ports as asynchronous in shift mode. On r31's
+placement it gave layout r49, which our own timing of its router extraction reads
+as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
+r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
+hold +6.5 ps at FF, and setup +12.0 ps at SS.
+
 ## Targets and results
 
 Every figure below comes from that run, except where a row names another: layout r31 rebuilt by the flow of commit
@@ -57,17 +66,22 @@ whose figures are in runs/signoff.csv) and the project's own checks that
 
 ## Open
 
-- clk_core insertion at SS: 385.2 ps on r31 (359.2 ps on r27) against
-  350 ps, behind the crossbar entry gates, whose subtrees take about 157 ps.
-  The clock structure and its three tried forms are in
-  runs/clock_structure.rst, and the figure is derived in doc/spec.rst, section
-  Clock tree. Reaching 350 ps would take fewer gate levels in the clock path,
-  which is an RTL change.
-- Setup at SS keeps only 2.1 ps on r31, at the write data inputs, whose hold
-  padding from the flow's two-corner timing exceeds what FF alone asks for
-  (runs/closing_fixes.rst).
-- Hold buffers: 35,822 on r31 (22,405 after the tree, 13,417 after global
-  routing), 45,149 on r27, 33,962 on r14.
+- clk_core insertion at SS: 385.2 ps on r31 and 373.4 ps on r49, against
+  350 ps. On r49 the top tree, 261.4 ps in four stages from a `BUFx8` root
+  115 um inside the pin, is over its 250 ps budget (doc/spec.rst, section
+  Clock tree). The trials since r31 are in runs/clock_insertion.rst, the earlier
+  structures in runs/clock_structure.rst.
+- Setup at SS keeps 2.1 ps on r31 (sign-off) and 12.0 ps on r49 (our timing),
+  against the 20 ps aimed at, both at the write data inputs. r31's were padded
+  for a clock that the global-route estimate read 34 ps late, which the
+  extraction rules now fix.
+- Hold buffers: 35,623 on r31, 13,766 on r49, counted by class in
+  runs/clock_insertion.rst.
+- No whole run has judged the release 1.1 flow, so its power, IR drop, DRC,
+  LVS and run time are not measured.
+- Shift mode takes the functional ports as asynchronous and times the scan
+  paths and SRAM pins; a capture cycle is not a constrained mode
+  (doc/design_review.rst, case C4).
 - The eleven bench runs take 42.4 s together in sign-off's bench check
   (commit d127ecc, idle machine), over the 40 s it asks for; the counters run
   takes 24.0 s of it. Mutants 6 and 94 of the default draw and 9 and 17 of
