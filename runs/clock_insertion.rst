@@ -222,10 +222,16 @@ On r38 the route stage's shift hold pass found 1,617 register inputs under its 8
 against 448 on r31, and ran for more than 40 minutes, one edit at a time; it then stopped
 on an output port that it could not pad. Almost all were link inputs into the
 ``pin_data`` registers of clk_link, which shift times from the mean clk_core register.
-With ``scan_en`` high no functional input is captured, so the shift constraints now take
-every functional input as asynchronous, as they already took the ring inputs, and the
-scan shift test toggles all of them in every shift cycle. r42's pass then padded 181
-inputs with 182 buffers, most of them SRAM write data from the crossbar. The pass now
+With ``scan_en`` high no functional input is captured, so the shift constraints took
+every functional port as asynchronous, as they already took the ring inputs, and the
+scan shift test now toggles every functional input in every shift cycle. r42's pass then
+padded 181 inputs with 182 buffers, most of them SRAM write data from the crossbar. An
+exception on each of the 5,700 ports, though, kept sign-off's audit of the shift
+constraints busy for over 37 minutes on the placed design, against under 9 before, so
+the ports are now clocked with half the tester's cycle on either side of the shift edge,
+hold included, which is how the tester drives them. Their hold is then met by about
+5 ns, so the pass pads the same inputs as with the exception; we reason this from the
+constraints and have not routed the flow again with them. The pass now
 reads the setup slacks before its first edit and leaves output ports alone with a
 warning.
 

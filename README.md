@@ -25,7 +25,7 @@ RTL freeze.
 Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
 dfecb62) copies each data clock gate into groups of at most 32 registers, prices the
 clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
-delay cells, and takes the functional ports as asynchronous in shift mode. On r31's
+delay cells, and times the functional ports half a tester cycle from the shift edge. On r31's
 placement it gave layout r49, which our own timing of its router extraction reads
 as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
 r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
@@ -79,9 +79,9 @@ whose figures are in runs/signoff.csv) and the project's own checks that
   runs/clock_insertion.rst.
 - No whole run has judged the release 1.1 flow, so its power, IR drop, DRC,
   LVS and run time are not measured.
-- Shift mode takes the functional ports as asynchronous and times the scan
-  paths and SRAM pins; a capture cycle is not a constrained mode
-  (doc/design_review.rst, case C4).
+- Shift mode times the functional ports half a tester cycle from the shift
+  edge; a capture cycle is not a constrained mode (doc/design_review.rst,
+  case C4).
 - The eleven bench runs take 42.4 s together in sign-off's bench check
   (commit d127ecc, idle machine), over the 40 s it asks for; the counters run
   takes 24.0 s of it. Mutants 6 and 94 of the default draw and 9 and 17 of
