@@ -377,11 +377,32 @@ bars: the route stage sets no dont-use list, so its repair used every cell. With
 applied there, r49 has none, and its worst setup path is a write data input at
 +12.0 ps.
 
+Sign-off's slack and electrical checks on r47
+---------------------------------------------
+
+``signoff run signoff/dsb.toml --only slack,electrical,clocks,power -j 4 -D
+work=<r47's build folder>`` judged r47 with the constraints of commit e52606a, whose
+shift mode still took the functional ports as asynchronous. Electrical passed (13 of 13
+items). Slack failed 2 of 42 items::
+
+  FAIL  slack        40 of 42 items passed, 4476 s
+        fail hold/func/FF: -0.002956 ns (at least 0), u_xbar.gen_link[1].gen_entry[1].data[90]$_DFF_P_/QN to u_rob.gen_bank[1].u_low.u_macro/wd_in[90]; 29 of 107381 endpoints miss, by 0.03621 ns in all
+        fail hold/shift/FF: -0.002956 ns (at least 0), ...; 29 of 104657 endpoints miss, by 0.03621 ns in all
+
+Setup at SS read +10.8 ps in functional mode, against our +4.0 ps on the router's
+extraction. The 29 hold misses are write data pins of the reorder SRAMs, which our timing
+read at +5.7 ps or more: sign-off's extraction and the SRAMs' doubled derate take about
+9 ps more there than the flow's repair sees. r49 has had the same checks started, not
+finished.
+
 What stays open
 ---------------
 
 * clk_core insertion at SS, 373.4 ps on r49 against 350 ps; the top tree, 261.4 ps in
   four stages from a ``BUFx8`` root 115 um from the pin, is over its 250 ps budget.
 * Setup at SS, +12.0 ps on r49 against the +20 ps aimed at, at the write data inputs.
+* Hold at FF into the reorder SRAMs' write data pins: 29 endpoints miss by up to 3.0 ps
+  in sign-off on r47. The flow's hold repair needs more margin at these pins, or an
+  ECO pass on the routed design.
 * Power at TT on the bench's workload, and the run time of a whole run with this flow,
   come with the release run.

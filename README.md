@@ -23,13 +23,15 @@ frozen at commit e27429a (119,228 cells); the outline is fixed at
 RTL freeze.
 
 Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
-dfecb62) copies each data clock gate into groups of at most 32 registers, prices the
+8854f9d) copies each data clock gate into groups of at most 32 registers, prices the
 clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
 delay cells, and times the functional ports half a tester cycle from the shift edge. On r31's
 placement it gave layout r49, which our own timing of its router extraction reads
 as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
 r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
-hold +6.5 ps at FF, and setup +12.0 ps at SS.
+hold +6.5 ps at FF, and setup +12.0 ps at SS. Sign-off's slack check on r47, the
+same tree before the routed repair got the dont-use list, read setup +10.8 ps at SS
+and failed hold at FF by up to 3.0 ps at 29 SRAM write data pins.
 
 ## Targets and results
 
@@ -77,6 +79,8 @@ whose figures are in runs/signoff.csv) and the project's own checks that
   extraction rules now fix.
 - Hold buffers: 35,623 on r31, 13,766 on r49, counted by class in
   runs/clock_insertion.rst.
+- Hold at FF into the reorder SRAMs' write data pins: 29 endpoints miss by up
+  to 3.0 ps in sign-off on r47, where the flow's repair read 5.7 ps or more.
 - No whole run has judged the release 1.1 flow, so its power, IR drop, DRC,
   LVS and run time are not measured.
 - Shift mode times the functional ports half a tester cycle from the shift
