@@ -319,8 +319,8 @@ with each follow. A row marked open is listed in ``signoff/pending`` or in the R
      - serious
      - Shift hold padding is counted at 8 ps a ``BUFx2`` and guarded by a setup slack
        read once, so a long chain can break functional setup at SS.
-     - The guard needs 100 ps of functional setup slack at SS, and sign-off's setup at
-       SS judges every padded path after the last pass. The chains of run r49 hold at
+     - The guard now needs 20 ps of functional setup slack plus 25 ps for each cell of
+       the chain, and sign-off's setup at SS judges every padded path after the pass. The chains of run r49 hold at
        most two cells.
      - sign-off slack, setup at SS in both modes
    * - C6

@@ -448,7 +448,7 @@ constraints took sign-off's audit over four times as long.
 Once the routed design is repaired, the flow times shift mode at SS and FF on the
 extracted wires, each corner in a session of its own, and puts a chain of ``BUFx2`` cells
 before each register or SRAM input under 8 ps of hold slack, one for each 8 ps missed,
-unless its functional setup slack at SS is under 100 ps. The chains are dont_touch and
+unless its functional setup slack cannot pay 25 ps for each cell and 20 ps besides. The chains are dont_touch and
 routed at once. Sign-off's setup at SS then judges the padded paths.
 
 Scan enable tree
