@@ -59,7 +59,7 @@ set_input_delay {*}$outside -min $scan_delay [get_ports $functional_inputs]
 set functional_outputs [get_ports * -filter "direction == output"]
 set functional_outputs [lsearch -all -inline -not -regexp [lmap port $functional_outputs {get_name $port}] {^scan_out.*$}]
 set_output_delay {*}$outside -max $scan_delay [get_ports $functional_outputs]
-set_output_delay {*}$outside -min [expr {-$scan_delay}] [get_ports $functional_outputs]
+set_output_delay {*}$outside -min $scan_delay [get_ports $functional_outputs]
 
 # resets
 # rst_n and rst_ring_n are asynchronous and reach only the clears of the reset
