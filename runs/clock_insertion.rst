@@ -392,17 +392,25 @@ items). Slack failed 2 of 42 items::
 Setup at SS read +10.8 ps in functional mode, against our +4.0 ps on the router's
 extraction. The 29 hold misses are write data pins of the reorder SRAMs, which our timing
 read at +5.7 ps or more: sign-off's extraction and the SRAMs' doubled derate take about
-9 ps more there than the flow's repair sees. r49 has had the same checks started, not
-finished.
+9 ps more there than the flow's repair sees.
+
+The same checks on r49 passed electrical and read setup +19.6 ps at SS in functional
+mode, against our +12.0 ps. Slack failed 3 of 42 items. Hold at FF missed by up to
+3.8 ps at 28 SRAM write data pins, in both modes, as on r47. Output hold in shift at TT
+missed at 2,924 outputs by up to 4.9 ns: that session started after commit 8854f9d,
+whose negative minimum output delay asked the outputs to hold for 5 ns, and read it;
+commit 2a13332 sets it to half the cycle. clocks and power had not finished when this
+was written.
 
 What stays open
 ---------------
 
 * clk_core insertion at SS, 373.4 ps on r49 against 350 ps; the top tree, 261.4 ps in
   four stages from a ``BUFx8`` root 115 um from the pin, is over its 250 ps budget.
-* Setup at SS, +12.0 ps on r49 against the +20 ps aimed at, at the write data inputs.
-* Hold at FF into the reorder SRAMs' write data pins: 29 endpoints miss by up to 3.0 ps
-  in sign-off on r47. The flow's hold repair needs more margin at these pins, or an
+* Setup at SS, +19.6 ps on r49 in sign-off (+12.0 ps by our timing) against the +20 ps
+  aimed at.
+* Hold at FF into the reorder SRAMs' write data pins: 28 endpoints miss by up to 3.8 ps
+  in sign-off on r49 (29 by 3.0 ps on r47). The flow's hold repair needs more margin at these pins, or an
   ECO pass on the routed design.
 * Power at TT on the bench's workload, and the run time of a whole run with this flow,
   come with the release run.

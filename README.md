@@ -29,9 +29,9 @@ delay cells, and times the functional ports half a tester cycle from the shift e
 placement it gave layout r49, which our own timing of its router extraction reads
 as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
 r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
-hold +6.5 ps at FF, and setup +12.0 ps at SS. Sign-off's slack check on r47, the
-same tree before the routed repair got the dont-use list, read setup +10.8 ps at SS
-and failed hold at FF by up to 3.0 ps at 29 SRAM write data pins.
+hold +6.5 ps at FF, and setup +12.0 ps at SS. Sign-off's slack check on r49 read
+setup +19.6 ps at SS and failed hold at FF by up to 3.8 ps at 28 SRAM write data pins
+(on r47 by up to 3.0 ps at 29).
 
 ## Targets and results
 
@@ -73,14 +73,14 @@ whose figures are in runs/signoff.csv) and the project's own checks that
   115 um inside the pin, is over its 250 ps budget (doc/spec.rst, section
   Clock tree). The trials since r31 are in runs/clock_insertion.rst, the earlier
   structures in runs/clock_structure.rst.
-- Setup at SS keeps 2.1 ps on r31 (sign-off) and 12.0 ps on r49 (our timing),
-  against the 20 ps aimed at, both at the write data inputs. r31's were padded
+- Setup at SS keeps 2.1 ps on r31 and 19.6 ps on r49 (sign-off; 12.0 ps by our
+  timing), against the 20 ps aimed at. r31's were padded
   for a clock that the global-route estimate read 34 ps late, which the
   extraction rules now fix.
 - Hold buffers: 35,623 on r31, 13,766 on r49, counted by class in
   runs/clock_insertion.rst.
-- Hold at FF into the reorder SRAMs' write data pins: 29 endpoints miss by up
-  to 3.0 ps in sign-off on r47, where the flow's repair read 5.7 ps or more.
+- Hold at FF into the reorder SRAMs' write data pins: 28 endpoints miss by up
+  to 3.8 ps in sign-off on r49, where our timing read 6.5 ps or more.
 - No whole run has judged the release 1.1 flow, so its power, IR drop, DRC,
   LVS and run time are not measured.
 - Shift mode times the functional ports half a tester cycle from the shift
