@@ -23,7 +23,7 @@ frozen at commit e27429a (119,228 cells); the outline is fixed at
 RTL freeze.
 
 Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
-8854f9d) copies each data clock gate into groups of at most 32 registers, prices the
+2a13332) copies each data clock gate into groups of at most 32 registers, prices the
 clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
 delay cells, and times the functional ports half a tester cycle from the shift edge. On r31's
 placement it gave layout r49, which our own timing of its router extraction reads
