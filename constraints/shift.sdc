@@ -40,26 +40,26 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Functional inputs and outputs
-# With scan_en high every flop takes its scan input, so no functional input is
-# captured during shift, and the tester reads only scan_out. The tester
-# changes the functional inputs half a cycle after each shift edge, and the
-# outputs count half a cycle on either side of it. Timed from the mean clk_core
-# register with a minimum delay of 0 instead, the link inputs into the later
-# clk_link registers put 448 (run r31) and 1,617 (run r38) register inputs
-# under the shift hold margin, and the early read data registers missed
-# output hold by up to 19 ps at FF (run r45), all on ports that shift never
-# uses. The scan shift test (tests/scan_shift_tb.sv) changes every input at
-# the falling edge, half a cycle after the shift edge, and checks every chain
-# bit by bit.
-set functional_inputs [get_ports * -filter "direction == input"]
-set functional_inputs [lsearch -all -inline -not -regexp [lmap port $functional_inputs {get_name $port}] {^(clk_core|clk_ring|test_mode|scan_en|scan_in.*|rst_n|rst_ring_n)$}]
-set_input_delay {*}$outside -max $scan_delay [get_ports $functional_inputs]
-set_input_delay {*}$outside -min $scan_delay [get_ports $functional_inputs]
-set functional_outputs [get_ports * -filter "direction == output"]
-set functional_outputs [lsearch -all -inline -not -regexp [lmap port $functional_outputs {get_name $port}] {^scan_out.*$}]
-set_output_delay {*}$outside -max $scan_delay [get_ports $functional_outputs]
-set_output_delay {*}$outside -min $scan_delay [get_ports $functional_outputs]
+# other pins, held or quiet during shift
+set other_inputs [get_ports * -filter "direction == input"]
+set other_inputs [lsearch -all -inline -not -regexp [lmap port $other_inputs {get_name $port}] {^(clk_core|clk_ring|test_mode|scan_en|scan_in.*|rst_n|rst_ring_n|ring_in_valid|ring_in_data.*)$}]
+set_input_delay {*}$outside -max $scan_delay [get_ports $other_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $other_inputs]
+set other_outputs [get_ports * -filter "direction == output"]
+set other_outputs [lsearch -all -inline -not -regexp [lmap port $other_outputs {get_name $port}] {^scan_out.*$}]
+set_output_delay {*}$outside -max $scan_delay [get_ports $other_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $other_outputs]
+
+# Ring inputs
+# The ring registers shift on clk_core through the ring clock mux and a tree
+# of their own, about 120 ps after the mean register arrival from which the
+# other inputs count. With scan_en high every flop takes its scan input, so data
+# at the ring inputs is never captured during shift: they are taken as
+# asynchronous here, bounded by half the tester's cycle and with no hold check.
+# The scan shift test (tests/scan_shift_tb.sv) changes them at random in every
+# shift cycle and checks every chain bit by bit.
+set_max_delay $scan_delay -ignore_clock_latency -from [get_ports {ring_in_valid ring_in_data*}]
+set_false_path -hold -from [get_ports {ring_in_valid ring_in_data*}]
 
 # resets
 # rst_n and rst_ring_n are asynchronous and reach only the clears of the reset

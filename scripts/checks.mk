@@ -61,6 +61,8 @@ MODEL_CHECK_CONDITIONS ?= 0:4 40:20
 # 2 ps of the 8 ps for hold and the earliest clock to output.
 MODEL_SETUP_TOLERANCE ?= 7.0
 MODEL_HOLD_TOLERANCE ?= 2.0
+# the ring inputs that constraints/shift_views.sdc leaves out of the shift models
+MODEL_UNTIMED_shift := ring_in_
 MODEL_CHECK_LOGS := $(foreach run,$(MODEL_CHECK_RUNS),$(MODEL_CHECK_WORK)/$(run).log)
 
 .PHONY: check-model check-model-force

@@ -13,10 +13,10 @@ module scan_shift_tb;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
-  // Every functional input toggles at random in every cycle of the shift. The
-  // shift constraints take no hold check from them (constraints/shift.sdc),
-  // since with scan_en high every flop takes its scan input; the chains must
-  // shift unchanged while they move.
+  // Every functional input toggles at random in every cycle of the shift. With
+  // scan_en high every flop takes its scan input, so the chains must shift
+  // unchanged while they move; the shift constraints take no hold check from
+  // the ring inputs (constraints/shift.sdc) for that reason.
   logic         trn_rd_tready = 1'b0;
   logic         trn_wr_tvalid = 1'b0;
   logic [511:0] trn_wr_tdata = '0;
