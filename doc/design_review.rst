@@ -267,8 +267,8 @@ Clock tree review
 =================
 
 The clock structure of release 1.1 (copies of the clk_core data gates, the insertion
-budget, the functional inputs taken as asynchronous in shift, since replaced by
-half-cycle budgets) was reviewed by a reviewer
+budget, the functional inputs taken as asynchronous in shift, since dropped) was
+reviewed by a reviewer
 who had only the requirements and the changed specification. The cases and what was done
 with each follow. A row marked open is listed in ``signoff/pending`` or in the README.
 
@@ -312,8 +312,8 @@ with each follow. A row marked open is listed in ``signoff/pending`` or in the R
        a capture cycle (``scan_en`` low, ``test_mode`` high) is timed nowhere.
      - Sign-off times the D pins in shift, and the constraints keep that. Capture is not
        one of the specification's modes, which the requirements leave to the project.
-       The functional ports are now timed with half the tester's cycle on either side
-       of the shift edge, which is how the tester drives them, with no exception.
+       The input exception was dropped: the functional ports keep their clocked shift
+       budgets with a minimum delay of 0.
      - open: a capture mode is not constrained (README)
    * - C5
      - serious
@@ -335,9 +335,9 @@ with each follow. A row marked open is listed in ``signoff/pending`` or in the R
        the chains, and the exception needs a proof or an assertion.
      - The list is every input but the clocks, ``test_mode``, ``scan_en``, the scan
        inputs and the two resets, which keep their own bounds. No functional input
-       reaches a reset synchronizer. The exception has since gone: the ports have
-       half-cycle budgets. The scan shift test toggles every listed input at each
-       falling edge and checks every chain bit.
+       reaches a reset synchronizer. The exception has since been dropped. The scan
+       shift test toggles every functional input in every shift cycle and checks every
+       chain bit.
      - ``make check-scan`` on the routed netlist
    * - C8
      - minor

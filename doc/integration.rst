@@ -302,10 +302,9 @@ cycles, 64.3 us at 100 MHz. Chains 0, 5 and 7 pass from one clock tree to anothe
 through a lockup latch, which adds no shift cycle. ASAP7's scan flop passes its bit on
 inverted, so ``scan_out`` of chain 0 has the polarity of its ``scan_in`` and those of
 chains 1 to 7 are inverted. The reset synchronizers are not on the chains. In shift mode
-the scan ports are timed with half the tester's cycle outside. The functional inputs,
-which shift does not capture, must change half a cycle after each shift edge, and the
-functional outputs, which the tester does not read during shift, count half a cycle on
-either side of it.
+the scan ports are timed with half the tester's cycle outside, and the other inputs,
+which shift does not capture, with the same delay. The ring inputs are asynchronous in
+shift and have no arcs in the shift models.
 
 
 SRAMs
@@ -461,7 +460,7 @@ feeds. That makes the tolerance 7 ps for setup and the latest clock to output (a
 of clk_core's 28.2 ps) and 2 ps for hold and the earliest clock to output (a quarter of
 the 8 ps hold uncertainty). The check fails on a larger difference, on a port that one
 side has and the other lacks, on a port with an arc that it should not have (the resets,
-``test_mode``, ``scan_en``), and on an unreadable line or a
+``test_mode``, ``scan_en``, and the ring inputs in shift), and on an unreadable line or a
 missing file. It marks a port group with ``*`` where a port's path starts or ends at an
 SRAM, since its figures would then be estimates.
 

@@ -433,17 +433,16 @@ the flop before it.
 
 In shift the one test clock reaches the clk_link registers through the divider gate and
 the ring registers through the ring clock multiplexer, so paths that the functional
-constraints keep apart are timed for hold there. With ``scan_en`` high every flop takes
-its scan input, so no functional input is captured during shift, and the tester reads
-only ``scan_out``. The tester changes the functional inputs half a cycle after each shift
-edge, so the shift constraints time them, and the functional outputs, with half the
-tester's cycle on either side of the edge, hold included. The scan shift test changes
-every functional input at random at each falling edge while it checks every chain bit by
-bit. Timed from the mean clk_core register with a minimum delay of 0, the link inputs
-into the later clk_link registers had put 448 register inputs (r31) and 1,617 (r38)
-under the shift hold margin, and their padding served no function. Taken as
-asynchronous instead, with an exception on each of the 5,700 ports, the shift
-constraints took sign-off's audit over four times as long.
+constraints keep apart are timed for hold there. The functional ports count from the mean
+register arrival with a minimum delay of 0, as sign-off's budget rules ask, and the ring
+inputs are asynchronous. The link inputs into the later clk_link registers then fall
+under the shift hold margin (448 register inputs on r31, 1,617 on r38), and the flow pads
+them, although with ``scan_en`` high no functional input is captured. The scan shift
+test changes every functional input at random in each shift cycle while it checks every
+chain bit by bit. Taking all functional ports as asynchronous in shift put an exception
+on each of 5,700 ports and made sign-off's audit of the shift constraints over four
+times as long, and half-cycle budgets break the rule of a minimum delay of at most 0, so
+neither is used.
 
 Once the routed design is repaired, the flow times shift mode at SS and FF on the
 extracted wires, each corner in a session of its own, and puts a chain of ``BUFx2`` cells

@@ -227,11 +227,12 @@ every functional port as asynchronous, as they already took the ring inputs, and
 scan shift test now toggles every functional input in every shift cycle. r42's pass then
 padded 181 inputs with 182 buffers, most of them SRAM write data from the crossbar. An
 exception on each of the 5,700 ports, though, kept sign-off's audit of the shift
-constraints busy for over 37 minutes on the placed design, against under 9 before, so
-the ports are now clocked with half the tester's cycle on either side of the shift edge,
-hold included, which is how the tester drives them. Their hold is then met by about
-5 ns, so the pass pads the same inputs as with the exception; we reason this from the
-constraints and have not routed the flow again with them. The pass now
+constraints busy for over 37 minutes on the placed design in CI's early run, against
+about 7 to 9 minutes before. Budgets of half the tester's cycle on either side of the
+shift edge, hold included, failed sign-off's sdc check, which holds every minimum port
+delay to at most 0. The shift constraints are therefore release 1.0's again, and the
+flow pads what they ask for: r47 and r49 were routed with the asynchronous form, so the
+release run will pad more in shift than they did. The pass now
 reads the setup slacks before its first edit and leaves output ports alone with a
 warning.
 
@@ -398,8 +399,8 @@ The same checks on r49 passed electrical and read setup +19.6 ps at SS in functi
 mode, against our +12.0 ps. Slack failed 3 of 42 items. Hold at FF missed by up to
 3.8 ps at 28 SRAM write data pins, in both modes, as on r47. Output hold in shift at TT
 missed at 2,924 outputs by up to 4.9 ns: that session started after commit 8854f9d,
-whose negative minimum output delay asked the outputs to hold for 5 ns, and read it;
-commit 2a13332 sets it to half the cycle. clocks and power had not finished when this
+whose negative minimum output delay asked the outputs to hold for 5 ns, and read it.
+Those budgets are gone again (commit 8065bd2). clocks and power had not finished when this
 was written.
 
 What stays open

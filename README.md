@@ -23,9 +23,9 @@ frozen at commit e27429a (119,228 cells); the outline is fixed at
 RTL freeze.
 
 Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
-2a13332) copies each data clock gate into groups of at most 32 registers, prices the
+8065bd2) copies each data clock gate into groups of at most 32 registers, prices the
 clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
-delay cells, and times the functional ports half a tester cycle from the shift edge. On r31's
+delay cells. On r31's
 placement it gave layout r49, which our own timing of its router extraction reads
 as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
 r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
@@ -83,9 +83,10 @@ whose figures are in runs/signoff.csv) and the project's own checks that
   to 3.8 ps in sign-off on r49, where our timing read 6.5 ps or more.
 - No whole run has judged the release 1.1 flow, so its power, IR drop, DRC,
   LVS and run time are not measured.
-- Shift mode times the functional ports half a tester cycle from the shift
-  edge; a capture cycle is not a constrained mode (doc/design_review.rst,
-  case C4).
+- r47 and r49 were routed with the functional ports asynchronous in shift,
+  which is no longer in the constraints (runs/clock_insertion.rst), so the
+  committed flow pads more in shift than they did. A capture cycle is not a
+  constrained mode (doc/design_review.rst, case C4).
 - The eleven bench runs take 42.4 s together in sign-off's bench check
   (commit d127ecc, idle machine), over the 40 s it asks for; the counters run
   takes 24.0 s of it. Mutants 6 and 94 of the default draw and 9 and 17 of
