@@ -108,10 +108,13 @@ synchronizes them inside, so the chip only has to keep them free of glitches.
 The ports close as soon as ``rst_n`` falls, before any clock edge, and open again on one
 clk_core edge 34 to 38 edges after it rises (the 35th or 36th in this design). From the
 next cycle ``phase_link`` reads 0, 1, 0, 1 and ``phase_cmd`` 0, 0, 0, 1. The ring node
-leaves reset 2 clk_ring edges after ``rst_ring_n`` rises. Neither reset needs the other.
-The host controllers' application interfaces and the queue managers take the same
-``rst_n``. *DSB interface*, section Resets, gives the first cycle after each reset and
-what happens to a ring access in flight.
+leaves reset 2 clk_ring edges after ``rst_ring_n`` rises. In operation either reset may
+be applied alone. At power-up and after scan both must be low together for at least 4
+clk_ring cycles with both clocks running, because only then is the ring handshake
+cleared. The host controllers' application interfaces, the queue managers and the
+transport engines take the same ``rst_n``, so no write data of a command from before the
+reset reach ``trn_wr`` after it. *DSB interface*, section Resets, gives the first cycle
+after each reset and what happens to a ring access in flight.
 
 The resets have no arcs in the timing models. A model can only tie a pin to a clock
 pin, which would credit the block's clock latency to an asynchronous input, so
@@ -292,8 +295,8 @@ The rules for the chip are as follows.
 
 - ``test_mode`` changes only while ``rst_n`` is low.
 - ``scan_en`` is high for the whole shift, and ``clk_scan`` runs at 100 MHz at most.
-- After scan, both ``rst_n`` and ``rst_ring_n`` are asserted for their minimum lengths
-  with ``test_mode`` back at 0, because a shift loads every register, the divider
+- After scan, ``rst_n`` and ``rst_ring_n`` are low together for at least 4 clk_ring
+  cycles, with ``test_mode`` back at 0, because a shift loads every register, the divider
   included. The release then restores the divider phase.
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location in layout,

@@ -357,9 +357,12 @@ requests of one link leave in the order in which the splitter emitted their chun
 Commands are handled in the order of acceptance, so a write whose data have not yet
 arrived on ``trn_wr`` holds every request behind it on its link, reads included.
 
-Each link has 64 read tags. A read request takes the lowest free tag. The tag is in use
-from the request until its completion closes. A read chunk whose link has all 64 tags in
-use waits for a free tag, and the requests behind it wait too.
+Each link has 64 read tags. A read request takes the lowest tag that is free as it
+enters the link's two-entry output buffer, which can be while the request ahead of it is
+still offered on ``lnkN_req``. A tag whose closing beat the link takes at a clk_link edge
+is free for a request that enters that buffer from the third edge after it, or later
+while the beat waits for the crossbar. A read chunk whose link has all 64 tags in use
+waits for a free tag, and the requests behind it wait too.
 
 
 Completions
@@ -375,7 +378,7 @@ is high. Each beat is handled as follows.
   ``cpl_last`` says, and the group completes with the error flag. CNT_CPL_ERR counts it.
 - ``cpl_last`` before the expected number of beats, or more beats than expected before
   ``cpl_last``. Beats past the expected number are dropped, and the group closes with the
-  error flag at ``cpl_last``. CNT_CPL_ERR counts it.
+  error flag at ``cpl_last``. CNT_CPL_ERR counts it once for the tag.
 - A beat whose tag is not in use is dropped, whatever its other fields, and
   CNT_CPL_UNKNOWN[N] counts it.
 
@@ -403,12 +406,18 @@ flow, ``trn_rd_tlast`` is 1 on the last beat of a command's last chunk, and
 ``trn_rd_tuser`` is 1 on every beat of an error chunk. A tlast-ended packet of one TID is
 therefore one read command.
 
+Each read chunk holds one of 128 ROB groups from its emission until its last beat is read
+from the ROB, and the splitter waits for a free group. Up to five beats read from the ROB
+then wait for ``trn_rd`` in the output queue and buffer.
+
 Write data
 ----------
 
 Write data arrive in the order of the accepted write commands, one beat per 64 bytes,
-with ``trn_wr_tlast`` on each command's last beat. When tlast disagrees with the length,
-the block lines the stream up again at the next command.
+with ``trn_wr_tlast`` on each command's last beat. A beat may arrive before its command is
+accepted. The block takes it while ``trn_wr_tready`` is high and gives it to the next
+accepted write command. When tlast disagrees with the length, the block lines the stream
+up again at the next command.
 
 - Early tlast, on a beat before the command's last. The command is closed early. Its
   remaining beats go to the link as zero beats without taking transport beats, and
@@ -598,16 +607,17 @@ The ring carries one 64-bit message per clk_ring cycle with no back-pressure.
    * - 11
      - ERROR, invalid address or a write to a read-only register
 
-A message whose destination is not ``NODE_ID`` leaves on ``ring_out`` exactly one
-clk_ring cycle after it was sampled on ``ring_in``, unchanged. A message to ``NODE_ID``
-with any op other than 1 or 2 is dropped.
+A message whose destination is not ``NODE_ID`` is on ``ring_out``, unchanged, in the
+clk_ring cycle that follows the edge that sampled it on ``ring_in``, so the next node
+samples it one edge later. A message to ``NODE_ID`` with any op other than 1 or 2 is
+dropped.
 
 A request (op 1 or 2) to ``NODE_ID`` is consumed and handled in this order, so ERROR
 takes precedence over BUSY.
 
 1. If its address is not in the register map, or it writes a read-only register, the
-   node answers ERROR exactly one clk_ring cycle after the request was sampled, in the
-   slot that the request would have taken.
+   node answers ERROR on ``ring_out`` in the clk_ring cycle that follows the edge that
+   sampled the request, the slot that the request would have taken.
 2. Otherwise, if an access is in flight, it answers BUSY in the same way.
 3. Otherwise the node accepts the access, which crosses to clk_link and is carried out
    there. Its answer, WRITE_ACK or READ_DATA, leaves in the first free ``ring_out`` slot
@@ -700,12 +710,13 @@ returns 0. The counters count every event, also several in one cycle, until they
 at 65,535.
 
 A ring access to AFFINITY uses any clk_link cycle that is not a command's affinity read,
-and a command whose lookup comes later uses the new entry. A ring READ of FLOW_STATE goes
-ahead of a command that waits for its flow-state read. Seen at the ports, a command
-accepted on ``cmd_*`` after the WRITE_ACK has left ``ring_out`` uses the new value, and
-one accepted before the WRITE arrived on ``ring_in`` uses the old one. In between, the
-order is free. The same bounds hold for the other RW registers and for what a READ
-returns.
+and a ring READ of FLOW_STATE goes ahead of a command that waits for its flow-state read.
+A command uses the values that hold at its lookup, which can come several commands after
+its acceptance, and writes its flow state and CNT_CMD_DROPPED there. Seen at the ports, a
+command accepted on ``cmd_*`` after the WRITE_ACK has left ``ring_out`` uses the new
+value, and for one accepted earlier the order is free. A READ reflects no command
+accepted after its READ_DATA has left ``ring_out``, and for one accepted earlier the
+order is free.
 
 
 Clocks and phase outputs
@@ -783,7 +794,9 @@ as its default. Commands, chunks, staged write data and completions in flight ar
 From the fall of ``rst_n`` to the release edge below, ``cmd_ready``, ``trn_wr_tready``,
 every ``lnkN_cpl_ready``, ``trn_rd_tvalid`` and every ``lnkN_req_valid`` are low, and
 ``phase_link`` and ``phase_cmd`` are high. A valid output that falls this way withdraws
-the beat it was offering, which is lost with everything else in flight.
+the beat it was offering, which is lost with everything else in flight. After the release
+every ``trn_wr`` beat is data of a write command accepted from then on, so no write data
+of a command from before the reset may reach ``trn_wr`` after it.
 
 The ring node is not reset by ``rst_n``. Messages for other nodes pass as usual. A ring
 access that arrives during the reset is carried out after the release and answered
@@ -835,13 +848,16 @@ times, until the handshake with clk_link is idle again. The minimum of 4 clk_rin
 covers the node's pipeline and its side of the handshake with margin, because the
 synchronizer falls at once and every flop of the node resets on the first clk_ring edge.
 
+With both resets low together, a ring access in flight is lost without an answer and
+leaves no trace in the registers.
+
 test_mode
 ---------
 
 ``test_mode`` changes only while ``rst_n`` is low. At 1 both divider gates pass every
 pulse and the ring clock multiplexer selects clk_core, so the block has one clock for
-scan shift. A shift loads every register with chain data, so both ``rst_n`` and
-``rst_ring_n`` must be asserted for their minimum lengths before functional use, with
+scan shift. A shift loads every register with chain data, so before functional use
+``rst_n`` and ``rst_ring_n`` are low together for at least 4 clk_ring cycles, with
 ``test_mode`` back at 0. The release then restores the divider phase.
 
 
@@ -939,16 +955,16 @@ register, with their outcome or the statement that the order is free.
        the order among flows is free.
    * - a ring write to an affinity entry that the balancer is reading
      - The write uses a clk_link cycle that is not a command's affinity read. A
-       command accepted after the WRITE_ACK left uses the new entry, one accepted
-       before the WRITE arrived uses the old one, and in between the order is free.
+       command accepted after the WRITE_ACK left uses the new entry, and for one
+       accepted earlier the order is free.
    * - a ring read of a flow's state during its command's lookup
      - The READ goes ahead of a command waiting for its flow-state read. It returns the
-       state either before or after the command's write-back, with the same bounds as
-       for a write.
+       state before or after the command's write-back.
    * - two ring requests while one is in flight
      - The first is carried out and answered normally. Each later one is answered BUSY,
-       or ERROR if its address is invalid or it writes a read-only register, exactly
-       one clk_ring cycle after it was sampled. ERROR takes precedence over BUSY.
+       or ERROR if its address is invalid or it writes a read-only register, in the
+       clk_ring cycle that follows the edge that sampled it. ERROR takes precedence
+       over BUSY.
    * - a zero-length command
      - It is dropped and counted, owns no ``trn_wr`` beats, produces nothing on
        ``trn_rd`` and leaves the flow state alone. The next beat on ``trn_wr`` belongs

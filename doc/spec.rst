@@ -628,8 +628,8 @@ beat per link would bring that to about 3%, for about 2,100 flops. We do not bui
 because the read target is met without it.
 
 A beat past a tag's expected count is dropped in the link. It makes no transfer to the
-crossbar, or, when it carries ``cpl_last``, a transfer that closes the group with the
-error flag and writes nothing.
+crossbar, or, when it carries ``cpl_last`` or ``cpl_err``, a transfer that closes the
+group with the error flag and writes nothing.
 
 Ring node
 ---------

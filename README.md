@@ -22,16 +22,16 @@ frozen at commit e27429a (119,228 cells); the outline is fixed at
 321.84 x 267.84 um of core (die 326.16 x 272.16 um); see doc/spec.rst, section
 RTL freeze.
 
-Release 1.1 is under way and has had no whole run yet. Its flow (commits 988debc to
-8065bd2) copies each data clock gate into groups of at most 32 registers, prices the
-clock tree and the repairs by the kit's extraction rules, lets hold repair use the HB
-delay cells. On r31's
-placement it gave layout r49, which our own timing of its router extraction reads
-as follows (runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on
-r31), every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31),
-hold +6.5 ps at FF, and setup +12.0 ps at SS. Sign-off's slack check on r49 read
-setup +19.6 ps at SS and failed hold at FF by up to 3.8 ps at 28 SRAM write data pins
-(on r47 by up to 3.0 ps at 29).
+Release 1.1 has not been made, and its flow (commits 988debc to 8065bd2) has had no
+whole run. That flow copies each data clock gate into groups of at most 32
+registers, prices the clock tree and the repairs by the kit's extraction rules, and
+lets hold repair use the HB delay cells. On r31's placement it gave layout r49,
+which our own timing of its router extraction reads as follows
+(runs/clock_insertion.rst): clk_core insertion 373.4 ps at SS (385.2 ps on r31),
+every skew within 80 ps at SS and FF, 13,766 hold buffers (35,623 on r31), hold +6.5
+ps at FF, and setup +12.0 ps at SS. Sign-off's slack check on r49 read setup +19.6
+ps at SS and failed hold at FF by up to 3.8 ps at 28 SRAM write data pins (on r47 by
+up to 3.0 ps at 29).
 
 ## Targets and results
 
