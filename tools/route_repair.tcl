@@ -18,11 +18,8 @@ repair_clock_tree -max_skew 50 -extract_args [list -ext_model_file $::env(RCX_RU
 # routes what it changes. It left 24 pins over their slew limit by sign-off's
 # extraction, most within a fifth of it, so slew and load repair keeps 10% of
 # each limit in hand.
-source [file join $::env(DSB_ROOT) flow scripts macro_hold.tcl]
-dsb_macro_hold_margin_set
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args {-slew_margin 10 -cap_margin 10} -more_rounds -all_gains
-dsb_macro_hold_margin_unset
 
 # Shift-mode hold, which the functional repair above does not see
 source [file join [file dirname [info script]] shift_hold.tcl]
