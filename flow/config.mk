@@ -88,10 +88,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DSB_HOOKS)/routing_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(DSB_ROOT)/tools/route_repair.tcl
-# The routed repair aims for this much more hold slack at the SRAMs' inputs
-# than the hold margin above, since sign-off's extraction reads their padded
-# paths faster than the router's does (flow/scripts/macro_hold.tcl).
-export DSB_MACRO_HOLD_MARGIN = 15
 
 # reports: the stages' own metrics are left out; each hook reports what it changed
 export SKIP_REPORT_METRICS = 1
