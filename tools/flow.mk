@@ -90,7 +90,8 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_FILES = $(DSB_PIN_ORDER) flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) \
-  tools/route_repair.tcl tools/shift_hold.tcl tools/shift_hold_find.tcl
+  tools/route_repair.tcl tools/shift_hold.tcl tools/shift_hold_find.tcl \
+  tools/hold_eco.tcl
 $(DSB_WORK)/layout_inputs.sha256: stamp-always
 	$(call content_stamp,$(LAYOUT_FILES))
 

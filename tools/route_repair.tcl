@@ -23,3 +23,6 @@ repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(R
 
 # Shift-mode hold, which the functional repair above does not see
 source [file join [file dirname [info script]] shift_hold.tcl]
+
+# Hold at FF by the kit's extraction, which the repairs above do not read
+source [file join [file dirname [info script]] hold_eco.tcl]
