@@ -9,9 +9,10 @@
 # path. Paths from or to ports are left out: their budgets count from the
 # mean clock arrival, and the flow's repair already keeps them.
 #
-# The router's extraction reads about 9% more capacitance on signal nets than
-# the kit's and some clock wires faster, so it saw up to 14 ps more hold slack
-# than sign-off does (runs/sram_hold.rst).
+# The kit's extraction, which sign-off uses, reads about 9% less capacitance
+# on signal nets than the router's and some clock wires slower, so the
+# router's timing saw up to 14 ps more hold slack at FF than sign-off's
+# (runs/sram_hold.rst).
 
 set lefs $::env(DSB_LEFS)
 foreach lef $lefs {
