@@ -1,15 +1,14 @@
 # Hold ECO on the routed design, after the functional repair and shift hold
 #
 # The repairs before this one time hold on the router's extraction, which
-# read up to 14 ps more hold slack at FF than sign-off's extraction on r50 and
-# r51 (runs/sram_hold.rst): SRAM write data pins and u_link3 header registers
-# missed in sign-off although the repair had left them 6.5 ps or more. Here
-# the routed design is written as DEF and timed at FF in each mode by
-# OpenROAD's extraction and timer with the kit's rules, one session a mode
-# (flow/scripts/hold_eco_find.tcl). Each register or SRAM input under the
-# margin then gets a chain of BUFx2 cells before it, one for each 8 ps missed
-# (about 9.5 ps each at FF), unless its functional setup slack cannot pay
-# 25 ps for each cell and 20 ps besides; those are left alone and reported.
+# reads up to 14 ps more hold slack at FF than the kit's extraction that
+# sign-off uses (runs/sram_hold.rst). Here the routed design is written as
+# DEF and timed at FF in each mode by OpenROAD's extraction and timer with the
+# kit's rules, one session a mode (flow/scripts/hold_eco_find.tcl). Each
+# register or SRAM input under the margin then gets a chain of BUFx2 cells
+# before it, one for each 8 ps missed (about 9.5 ps each at FF), unless its
+# functional setup slack cannot pay 25 ps for each cell and 20 ps besides;
+# those are left alone and reported.
 # The chains are dont_touch, and the edit is placed and routed at once. A
 # second timing by the kit's extraction follows, and pads what is still under
 # the margin; whatever the last round leaves is reported.
