@@ -450,6 +450,12 @@ before each register or SRAM input under 8 ps of hold slack, one for each 8 ps m
 unless its functional setup slack cannot pay 25 ps for each cell and 20 ps besides. The chains are dont_touch and
 routed at once. Sign-off's setup at SS then judges the padded paths.
 
+Last, the flow times hold at FF in each mode by the kit's extraction in OpenROAD, as
+sign-off does, since the router's extraction reads up to 14 ps more hold slack there
+(runs/sram_hold.rst). Each register or SRAM input under 3 ps gets the same kind of
+``BUFx2`` chain under the same setup rule, in two rounds. Paths from and to ports are
+left to the router's repair.
+
 Scan enable tree
 ----------------
 

@@ -391,13 +391,15 @@ items). Slack failed 2 of 42 items::
         fail hold/shift/FF: -0.002956 ns (at least 0), ...; 29 of 104657 endpoints miss, by 0.03621 ns in all
 
 Setup at SS read +10.8 ps in functional mode, against our +4.0 ps on the router's
-extraction. The 29 hold misses are write data pins of the reorder SRAMs, which our timing
-read at +5.7 ps or more: sign-off's extraction and the SRAMs' doubled derate take about
-9 ps more there than the flow's repair sees.
+extraction. The worst of the 29 hold misses are write data pins of the reorder SRAMs,
+which our timing read at +5.7 ps or more. runs/sram_hold.rst finds the cause on r50, a
+rebuild of r49: sign-off's extraction reads less capacitance on data nets and some clock
+wires slower, and the misses there are SRAM write data and address pins and header
+registers of ``u_link3.g_out[1]``.
 
 The same checks on r49 passed electrical and read setup +19.6 ps at SS in functional
 mode, against our +12.0 ps. Slack failed 3 of 42 items. Hold at FF missed by up to
-3.8 ps at 28 SRAM write data pins, in both modes, as on r47. Output hold in shift at TT
+3.8 ps at 28 endpoints, in both modes, the worst at an SRAM write data pin, as on r47. Output hold in shift at TT
 missed at 2,924 outputs by up to 4.9 ns: that session started after commit 8854f9d,
 whose negative minimum output delay asked the outputs to hold for 5 ns, and read it.
 Those budgets are gone again (commit 8065bd2). clocks and power had not finished when this
@@ -410,8 +412,7 @@ What stays open
   four stages from a ``BUFx8`` root 115 um from the pin, is over its 250 ps budget.
 * Setup at SS, +19.6 ps on r49 in sign-off (+12.0 ps by our timing) against the +20 ps
   aimed at.
-* Hold at FF into the reorder SRAMs' write data pins: 28 endpoints miss by up to 3.8 ps
-  in sign-off on r49 (29 by 3.0 ps on r47). The flow's hold repair needs more margin at these pins, or an
-  ECO pass on the routed design.
-* Power at TT on the bench's workload, and the run time of a whole run with this flow,
-  come with the release run.
+* Hold at FF: 28 endpoints miss by up to 3.8 ps in sign-off on r49 (29 by 3.0 ps on
+  r47). The hold ECO of runs/sram_hold.rst closes them on r52.
+* Power at TT on the bench's workload: 113.8 mW on r52 (runs/signoff.rst, section Checks
+  on r52). The run time of a whole run with this flow is not measured.

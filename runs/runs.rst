@@ -471,6 +471,33 @@ router's violations. Area is the standard-cell area that the flow reports
      - 0
      - 62.7%
      - clock insertion
+   * - r50
+     - final DEF and GDS (``make gds`` of commit 574b5b8, from synthesis)
+     - +12.5 ps (router's extraction)
+     - 0
+     - -3.8 ps (sign-off, FF, both modes: 28 endpoints)
+     - 207 tracks
+     - 0
+     - 30,244 um2
+     - SRAM hold
+   * - r51
+     - final DEF and GDS; sign-off's timing (r50's route stage with 15 ps more hold margin at the SRAM inputs)
+     - +14.1 ps (sign-off, SS); +2.7 ps (router's extraction)
+     - 0
+     - -2.6 ps (sign-off, FF, functional: 5 registers of ``u_link3``)
+     - 207 tracks
+     - 0
+     - 30,261 um2
+     - SRAM hold
+   * - r52
+     - final DEF and GDS (r50's route stage with the hold ECO by the kit's extraction)
+     - +18.2 ps (sign-off, SS); +12.5 ps (router's extraction)
+     - 0
+     - +3.0 ps (sign-off, FF, both modes)
+     - 207 tracks
+     - 0
+     - 30,250 um2
+     - SRAM hold, sign-off
 
 Runs r1 to r4 use commit 43f78b3 (RTL sha256 293173c7...). Runs r5 to r8
 and r6e use commit 77e887c with a working-tree change to ``rtl/dsb_bal.sv``
@@ -520,3 +547,10 @@ last figures of the flow's repair there, on both corners with the extraction rul
 where marked, they come from our own timing of the routed layout, one corner a session,
 on the router's extraction. runs/clock_insertion.rst records them.
 
+Run r50 is ``make gds DSB_THREADS=8`` from a clean checkout of commit 574b5b8, synthesized,
+placed and routed afresh; its hold buffers and sign-off's hold misses equal r49's. Runs r51
+and r52 take r50's global route and redo the later stages on 8 threads, r51 with the flow
+of commit fc5b9e8 and r52 with that of commit 3fee7e7. Their areas are the standard-cell
+area without taps and fillers, sign-off's for r50 and our count of the final DEF for r51
+and r52, by the same rule that gives sign-off's figure on r50. runs/sram_hold.rst records
+the three.

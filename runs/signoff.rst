@@ -45,6 +45,67 @@ gatesim -j 8`` passed all 22 items in 46 minutes: the eleven runs pass on the
 synthesized and on the final netlist, from three random starts and from all
 ones.
 
+Checks on r52
+-------------
+
+Layout r52 (runs/sram_hold.rst) was judged at commit 3fee7e7 by the checks that read the
+layout, with the machine shared by the project's own checks and a CI rehearsal::
+
+  signoff run signoff/dsb.toml -j 8 --only placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,electrical,equiv,rtl,structure,crossings,gatesim,size,goals --out build/so-r52 --record -D work=build/eco
+
+It started at 01:54 UTC. Its six timing sessions ran one after the other, about 15 to
+25 minutes each; the last, functional mode at SS, ended at 03:40. Its lines::
+
+  PASS  size         2 of 2 items passed, 53 s
+  PASS  structure    7 of 7 items passed, 94 s
+  PASS  equiv        6 of 6 items passed, 599 s
+  PASS  lvs          7 of 7 items passed, 1541 s
+  PASS  crossings    6 of 6 items passed, 1703 s
+  PASS  placement    4 of 4 items passed, 1736 s
+  PASS  grid         7 of 7 items passed, 2029 s
+  PASS  rtl          6 of 6 items passed, 2866 s
+  PASS  drc          3 of 3 items passed, 3507 s
+  PASS  gatesim      22 of 22 items passed, 3917 s
+  PASS  power        4 of 4 items passed, 4540 s
+  PASS  electrical   13 of 13 items passed, 6179 s
+  PASS  parasitics   3 of 3 items passed, 6182 s
+  PASS  slack        42 of 42 items passed, 6190 s
+  PASS  corners      11 of 11 items passed, 6190 s
+  PASS  macros       19 of 19 items passed, 6495 s
+  PASS  ir           2 of 2 items passed, 6865 s
+  PASS  routing      5 of 5 items passed, 8168 s
+  ERROR goals        3 of 6 items passed, 0 s
+  N/A   record       10 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL dsb (not signed off): 18 passed; failed: goals; not applicable: record; not run: lock, design, bench, coverage, mutants, frozen, antenna, clocks...
+
+It ended at 04:10 in SIGNOFF FAIL on one check, goals: its three items on the die's
+area and outline passed, and its three on the bench's bandwidth and latency had no
+figure, since the bench check was not in the run. They passed in the whole run on r31,
+on the same RTL and bench. Slack passed all 42 items: setup +18.2 ps at SS in functional
+mode (``trn_wr_tdata[367]`` to ``u_wr_in.pin_data[367]``), +618.6 ps in shift mode, and
+hold +3.0 ps at FF in both modes (``u_xbar.gen_link[0].gen_entry[1].data[229]`` to
+``u_rob.gen_bank[0].u_low.u_macro``). Power on the workload at TT is 113.8 mW, 69.9 mW of
+it in the macros and 15.3 mW in the clock tree (r31: 109.4, 69.9 and 8.5 mW); IR drop is
+2.18% on VDD and 0.99% on VSS; DRC, on 185 of the die's 924 windows, finds no
+violation beyond 135,886 markers in the 13 rules that stock blocks break too. The record wrote ten figures to ``runs/signoff.csv``: the areas and
+outline, synthesized cells, wire length, power, period and both slacks. The bench's
+figures and the timing audits' counts there are still r31's.
+
+Not run on r52: lock and design (checked in CI on every landing), bench, coverage and
+mutants (the RTL and bench of release 1.0, also in CI), and clocks, sdc, constrained and
+exceptions, whose two timing audits take about three and a half hours here. The
+constraints are those that passed them on r31; the clock tree of r52 is r50's, and our
+own clock-tree check on r52 passes every skew (79.1 ps worst) and misses only clk_core
+insertion at SS, 373.4 ps (signoff/pending).
+
+The checks on r51, the layout with 15 ps more hold margin at the SRAM inputs, ran as a
+whole run (``--record``) from 23:37 UTC and were stopped at 01:30, once its timing
+sessions but shift mode at FF had ended, since r51 had failed hold: size, design,
+structure, bench, coverage, placement, equiv, grid, power, rtl, drc, mutants, gatesim,
+lvs and crossings passed. The slack check had not reported, but the hold report of its
+functional session at FF read -2.6 ps at five registers of ``u_link3.g_out[1]``
+(runs/sram_hold.rst). Nothing of it was recorded.
+
 Whole run on r31
 ----------------
 
